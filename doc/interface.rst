@@ -250,24 +250,24 @@ whose ``eq_sos``, ``eq_eos`` or ``eq_sof`` disagrees with the count sets
 frame is open, beats without ``eq_sof`` are taken and dropped, and each such
 run of beats sets ``STATUS.eq_framing`` once.
 
-When a beat with ``eq_sof`` arrives, ingest matches it against the oldest
-loaded page:
+A beat with ``eq_sof`` is always taken. Ingest then matches it against the
+oldest loaded page, with ``eq_ready`` low until the match is resolved:
 
-* no page is loaded: ``eq_ready`` stays low until one is;
+* no page is loaded: the beat waits until one is;
 * the page's frame number equals ``eq_frame``: the frame is stored;
 * the page is older (``eq_frame - page`` modulo 16 is 1 to 7): the page is
   discarded, ``STATUS.frame_dropped`` is set, and the beat is matched again
   against the next page;
-* the frame is older (``page - eq_frame`` modulo 16 is 1 to 8, or 0 cannot
-  occur here): the whole frame, ``K * B`` beats counted with the page's
-  ``B`` and ``K``, is taken and dropped, and ``STATUS.frame_dropped`` is set.
+* the frame is older (``eq_frame - page`` modulo 16 is 8 to 15): the frame's
+  beats up to the next beat with ``eq_sof`` are taken and dropped without a
+  framing check, and ``STATUS.frame_dropped`` is set.
 
 ``eq_ready`` is low while the core is in reset, while ``CTRL.enable`` is 0,
-while a frame start waits for its page, and while the next symbol has no free
-symbol slot. A symbol needs a free slot at its first beat. Nine slots are
-handed out in a ring, a frame holds ``K`` of them until its last minislot has
-been read by the drain, so the second symbol of frame ``N + 1`` waits if the
-drain of frame ``N`` has not finished.
+while a frame start is being matched, and while the next symbol has no free
+symbol slot or its map entry has not been fetched yet. A symbol needs a free slot at its first beat. Nine slots are
+handed out in a ring, and a frame holds ``K`` of them until its last minislot
+has been read by the drain. The second symbol of frame ``N + 1`` therefore
+waits if the drain of frame ``N`` has not finished.
 
 Map port
 --------
@@ -330,10 +330,17 @@ is ignored.
 
 The page is complete when its ``map_last`` beat is taken. A page whose
 ``map_last`` does not fall on entry beat ``ceil(B / 2) - 1`` sets
-``STATUS.map_framing``; the page is completed at ``map_last`` and entries that
-were not delivered are undefined. Beats that arrive while no page is open
-and that lack ``map_first`` are taken and dropped, and set
-``STATUS.map_framing`` once a run.
+``STATUS.map_framing``. The page is still completed at ``map_last``, and
+entries that were not delivered are undefined. Beats that arrive while no page
+is open and that lack ``map_first`` are taken and dropped, and set
+``STATUS.map_framing`` once a run. A header inside an open page sets
+``STATUS.map_framing`` and starts a new page in place of the open one. A
+header whose ``blocks`` is 0 or above 238 sets ``STATUS.map_framing`` and is
+dropped with the beats that follow it up to the next header.
+
+An entry beat fills two words of a single-port page memory, so ``map_ready``
+falls for one cycle after each entry beat. The map bus therefore carries one
+entry a cycle at most.
 
 The block holds two pages. ``map_ready`` is low while both are in use, while
 the core is in reset, and while ``CTRL.enable`` is 0. A page is freed when its
@@ -404,8 +411,9 @@ that are not skipped in block order. Each minislot is one descriptor beat
 followed by ``ceil(cells / 4)`` cell beats. Cell ``i`` of the minislot, in
 de-interleaved order, is in beat ``i / 4`` at bits ``32(i mod 4)+31`` to
 ``32(i mod 4)``. Unused cell positions of the last beat are 0. A beat is
-transferred in a cycle with both ``dec_valid`` and ``dec_ready`` high; once
-``dec_valid`` is high, it and ``dec_data`` hold until the beat is taken.
+transferred in a cycle with both ``dec_valid`` and ``dec_ready`` high. Once
+``dec_valid`` is high, it and ``dec_data`` hold until the beat is taken or a
+reset empties the output FIFO (see "Resets").
 
 .. list-table:: Descriptor beat
    :header-rows: 1
@@ -470,11 +478,11 @@ Latency and throughput
 With ``dec_ready`` high and the drain idle, the first cell beat of a frame is
 on ``dec_data`` at most 16 core cycles after the core edge that takes the
 frame's last beat, in mode A and in mode B. The drain sends one beat a core
-cycle when the decoder keeps up, so a frame of ``M`` minislots with ``C``
-cells in all takes ``M + ceil`` of the cell beats, at most
-``M + sum(ceil(cells / 4))`` core cycles plus one per frame. A full frame
-(``K = 8``, ``B = 238``, every cell a data cell) takes at most 4,180 core
-cycles from its first beat on ``dec_data`` to its last in mode B.
+cycle when the decoder keeps up. A frame of ``M`` minislots therefore takes at
+most ``M + sum(ceil(cells / 4))`` core cycles, one for each descriptor and
+cell beat, plus one per frame. A full frame (``K = 8``, ``B = 238``, every
+cell a data cell) takes at most 4,180 core cycles from its first beat on
+``dec_data`` to its last in mode B.
 
 Register port
 -------------
@@ -544,7 +552,7 @@ must hold until ``reg_ack`` rises. The block completes the access and raises
      - ``FRAMES``
      - RO
      - 0
-     - bits 15:0: frames whose drain has finished since the core reset,
+     - bits 15:0: frames whose last minislot has been read from the frame store since the core reset,
        wrapping
    * - 0x3F
      - ``ID``
@@ -618,12 +626,13 @@ same edge. Every clock must run while a reset is low.
      - Returns every register to its reset value and ends any access. The
        core takes the reset values as a configuration write.
 
-The minimum covers the two-flop synchronizer of the slowest clock that the
-reset must reach, ``reg_clk`` at 10 ns, with one period for phase and one of
-margin. The resets may be asserted and released in any order and at any
-time. After ``core_rst_n`` or ``dec_rst_n`` the first beat on ``dec_data`` has
-``dec_restart`` high, and the decoder must drop any minislot that it has not
-received in full.
+The minimum is one figure for all four resets. It covers the two-flop
+synchronizer of the slowest clock that a reset must reach, ``reg_clk`` at
+10 ns, with one period for phase and one of margin. Apart from the rule for
+``clk_rst_n`` above, the resets may be asserted and released in any order and
+at any time. After ``core_rst_n`` or ``dec_rst_n`` the first beat on
+``dec_data`` has ``dec_restart`` high, and the decoder must drop any minislot
+that it has not received in full.
 
 After a core reset, ingest drops equalizer beats until one with ``eq_sof``,
 and the page loader drops map beats until one with ``map_first``. Frames and
