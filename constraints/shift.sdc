@@ -1,0 +1,37 @@
+# CLOCKS
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Shift puts every register on scan_clk through the clock muxes and takes the resets straight from their ports.
+# The test procedure holds clk_sel and every reset high throughout, since a change there would stop a chain's clock.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports {clk_sel clk_rst_n core_rst_n dec_rst_n reg_rst_n}]
+
+# ENVIRONMENT
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+# Budgets count from the mean clock arrival at the registers, and every port is timed against scan_clk.
+source /opt/signoff/sdc.tcl
+set scan [at_mean_arrival scan_clk]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$scan -max 4000 $inputs
+set_input_delay {*}$scan -min 0 $inputs
+set_output_delay {*}$scan -max 4000 [all_outputs]
+set_output_delay {*}$scan -min 0 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM macros have a typical view only, so they are derated twice as much at every corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
