@@ -548,9 +548,9 @@ and the loader drops map beats until one with ``map_first``. Pages and frames
 are then paired by frame number (the page header's ``frame`` field and
 ``eq_frame``), and ingest discards the older of a pair that does not match.
 The frame and page cut by the reset are dropped, and the next complete pair is
-handled normally. Note that an older frame is dropped by counting ``K * B``
-beats with the newer page's ``B`` and ``K``. Where consecutive frames differ
-in size, that count can end inside the next frame, which is then lost too.
+handled normally. An older frame is dropped up to the next beat with
+``eq_sof`` rather than by a count, because its own page is gone and the newer
+page's ``B`` and ``K`` need not fit it.
 
 Modes
 -----

@@ -47,7 +47,6 @@ module cwr_ingest
   // STATE
   logic ready;                  // eq_ready before the reset and enable gating
   logic frame_open;
-  logic frame_stored;           // the open frame is written, not dropped
   logic [7:0] frame_blocks;
   logic [3:0] frame_k;
   logic [7:0] frame_block;      // position of the next beat
@@ -85,8 +84,6 @@ module cwr_ingest
 
   // Compaction stage
   logic go;
-  logic go_store;
-  logic go_check;
   logic go_last;
   logic [SLOT_BITS-1:0] go_slot;
   logic [7:0] go_block;
@@ -106,7 +103,6 @@ module cwr_ingest
   logic held_accept;
   logic held_discard;
   logic held_drop;
-  logic begin_new;
   logic begin_accept;
   logic begin_beat;
   logic held_next;
@@ -133,9 +129,8 @@ module cwr_ingest
   assign held_drop = resolve && held_distance[3];
 
   assign begin_accept = fast_accept || held_accept;
-  assign begin_new = begin_accept || held_drop;
-  assign begin_beat = open_take || begin_new;
-  assign held_next = (held && !begin_new) || (sof_take && !fast_accept);
+  assign begin_beat = open_take || begin_accept;
+  assign held_next = (held && !begin_accept && !held_drop) || (sof_take && !fast_accept);
 
   // BEAT POSITION
   // Everything below is worked out from flops for both cases, a frame's
@@ -147,31 +142,26 @@ module cwr_ingest
   logic open_symbol_start;
   logic new_last_block;
   logic allocate;
-  logic pop;
   logic store_last;
 
   assign open_last_block = (frame_block == frame_blocks - 8'd1);
   assign open_last_beat = open_last_block && (frame_symbol == frame_k - 4'd1);
-  assign open_symbol_start = frame_stored && (frame_block == 8'd0);
+  assign open_symbol_start = (frame_block == 8'd0);
   assign new_last_block = (head_settings.blocks == 8'd1);
   assign allocate = begin_accept || (open_take && open_symbol_start);
-  assign pop = begin_accept || (open_take && frame_stored);
-  assign store_last = open_take && frame_stored && open_last_beat;
+  assign store_last = open_take && open_last_beat;
 
   // FRAME STATE
   logic frame_open_next;
-  logic frame_stored_next;
   logic [7:0] frame_block_next;
   logic [3:0] frame_symbol_next;
 
   always_comb begin
     frame_open_next = frame_open;
-    frame_stored_next = frame_stored;
     frame_block_next = frame_block;
     frame_symbol_next = frame_symbol;
-    if (begin_new) begin
+    if (begin_accept) begin
       frame_open_next = 1'b1;
-      frame_stored_next = begin_accept;
       frame_block_next = new_last_block ? 8'd0 : 8'd1;
       frame_symbol_next = new_last_block ? 4'd1 : 4'd0;
     end else if (open_take) begin
@@ -184,16 +174,17 @@ module cwr_ingest
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       frame_open <= 1'b0;
-      frame_stored <= 1'b0;
       held <= 1'b0;
       discard_wait <= 1'b0;
       stray_run <= 1'b0;
     end else begin
       frame_open <= frame_open_next;
-      frame_stored <= frame_stored_next;
       held <= held_next;
       discard_wait <= held_discard;
-      if (stray_take) begin
+
+      // A dropped frame's beats are treated as a stray run to keep them
+      // from setting eq_framing before the next eq_sof.
+      if (stray_take || held_drop) begin
         stray_run <= 1'b1;
       end else if (sof_take) begin
         stray_run <= 1'b0;
@@ -204,7 +195,7 @@ module cwr_ingest
   always_ff @(posedge core_clk) begin
     frame_block <= frame_block_next;
     frame_symbol <= frame_symbol_next;
-    if (begin_new) begin
+    if (begin_accept) begin
       frame_blocks <= head_settings.blocks;
       frame_k <= head_settings.k;
     end
@@ -265,7 +256,7 @@ module cwr_ingest
 
   assign flush = held_discard;
   assign prefetch_start = !prefetch_active && head_valid && !discard_wait && !frame_in_done
-                          && !(frame_open && frame_stored);
+                          && !frame_open;
   assign ent_req = prefetch_active && !prefetch_done
                    && ((entry_count + 3'(keep_first) + 3'(keep_second)) < 3'(ENTRY_DEPTH));
   assign ent_block = prefetch_block;
@@ -331,7 +322,7 @@ module cwr_ingest
     if (arrive) begin
       entry_count_next = entry_count_next + 3'd1;
     end
-    if (pop) begin
+    if (begin_beat) begin
       entry_count_next = entry_count_next - 3'd1;
     end
     if (flush) begin
@@ -349,7 +340,7 @@ module cwr_ingest
       if (arrive) begin
         entry_write_pointer <= entry_write_pointer + 2'd1;
       end
-      if (pop) begin
+      if (begin_beat) begin
         entry_read_pointer <= entry_read_pointer + 2'd1;
       end
     end
@@ -368,9 +359,9 @@ module cwr_ingest
 
   assign entries_after = entry_count + 3'(arrive);
   assign free_after = slots_release ? slot_free + release_count : slot_free;
-  assign ready_idle = !(frame_open && frame_stored)
+  assign ready_idle = !frame_open
                       || ((entries_after != 3'd0) && ((frame_block != 8'd0) || (free_after != 4'd0)));
-  assign ready_open = open_last_beat || !frame_stored
+  assign ready_open = open_last_beat
                       || ((entries_after > 3'd1)
                           && (!open_last_block || (free_after > (open_symbol_start ? 4'd1 : 4'd0))));
   assign ready_accept = (entries_after > 3'd1) && (!new_last_block || (free_after > 4'd1));
@@ -401,23 +392,20 @@ module cwr_ingest
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       go <= 1'b0;
-      go_store <= 1'b0;
       go_last <= 1'b0;
     end else begin
       go <= begin_beat;
-      go_store <= pop;
       go_last <= store_last;
     end
   end
 
   always_ff @(posedge core_clk) begin
     go_slot <= allocate ? slot_next : slot_current;
-    go_block <= begin_new ? 8'd0 : frame_block;
+    go_block <= begin_accept ? 8'd0 : frame_block;
     go_mask <= entry_mask[entry_read_pointer];
-    go_expect_sos <= begin_new || (frame_block == 8'd0);
-    go_expect_eos <= begin_new ? new_last_block : open_last_block;
-    go_expect_sof <= begin_new;
-    go_check <= begin_beat;
+    go_expect_sos <= begin_accept || (frame_block == 8'd0);
+    go_expect_eos <= begin_accept ? new_last_block : open_last_block;
+    go_expect_sof <= begin_accept;
   end
 
   logic [2:0] position [8];
@@ -447,7 +435,7 @@ module cwr_ingest
       st_wr_en <= 1'b0;
       frame_written <= 1'b0;
     end else begin
-      st_wr_en <= go && go_store;
+      st_wr_en <= go;
       frame_written <= go && go_last;
     end
   end
@@ -461,7 +449,7 @@ module cwr_ingest
   // PAGE HANDSHAKE AND EVENTS
   logic sideband_error;
 
-  assign sideband_error = go && go_check
+  assign sideband_error = go
                           && ((beat_sos != go_expect_sos) || (beat_eos != go_expect_eos) || (beat_sof != go_expect_sof));
 
   always_ff @(posedge core_clk) begin
