@@ -263,8 +263,9 @@ oldest loaded page, with ``eq_ready`` low until the match is resolved:
   framing check, and ``STATUS.frame_dropped`` is set.
 
 ``eq_ready`` is low while the core is in reset, while ``CTRL.enable`` is 0,
-while a frame start is being matched, and while the next symbol has no free
-symbol slot or its map entry has not been fetched yet. A symbol needs a free slot at its first beat. Nine slots are
+while a frame start is being matched, while the next symbol has no free
+symbol slot or its map entry has not been fetched yet, and for one cycle while
+the core loads a new copy of the configuration. A symbol needs a free slot at its first beat. Nine slots are
 handed out in a ring, and a frame holds ``K`` of them until its last minislot
 has been read by the drain. The second symbol of frame ``N + 1`` therefore
 waits if the drain of frame ``N`` has not finished.
@@ -343,7 +344,8 @@ falls for one cycle after each entry beat. The map bus therefore carries one
 entry a cycle at most.
 
 The block holds two pages. ``map_ready`` is low while both are in use, while
-the core is in reset, and while ``CTRL.enable`` is 0. A page is freed when its
+the core is in reset, while ``CTRL.enable`` is 0, and for one cycle while the
+core loads a new copy of the configuration. A page is freed when its
 frame's last beat has passed ingest and the frame's plan pass is done, or when
 ingest discards it.
 
@@ -623,8 +625,11 @@ same edge. Every clock must run while a reset is low.
        same frame are sent.
    * - ``reg_rst_n``
      - 40 ns
-     - Returns every register to its reset value and ends any access. The
-       core takes the reset values as a configuration write.
+     - Returns every register held in the register domain to its reset
+       value and ends any access. The core takes the reset values as one
+       configuration write and keeps its last complete copy until then.
+       ``STATUS`` bits 0 to 3 and ``FRAMES`` are kept in the core and are
+       cleared only by a core reset.
 
 The minimum is one figure for all four resets. It covers the two-flop
 synchronizer of the slowest clock that a reset must reach, ``reg_clk`` at

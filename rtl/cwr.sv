@@ -168,6 +168,7 @@ module cwr
   // REGISTERS
   cwr_regs u_regs (
     .reg_clk(reg_clock),
+    .reg_rst_n(reg_rst_n),
     .reg_reset(reg_reset),
     .reg_req(reg_req),
     .reg_ack(reg_ack),

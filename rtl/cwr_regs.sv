@@ -3,6 +3,7 @@ module cwr_regs
   import cwr_pkg::*;
 (
   input  logic         reg_clk,
+  input  logic         reg_rst_n,
   input  logic         reg_reset,
   input  logic         reg_req,
   output logic         reg_ack,
@@ -99,13 +100,20 @@ module cwr_regs
   logic         start_port;
   logic         core_held;                // core_rst_n seen on reg_clk
   logic         ack_seen;
+  logic         request_was_up;
+  logic         data_reset;
 
   // Core side
   logic         req_seen;
   logic         core_ack;                 // crosses to the register domain
   logic         core_armed;               // request seen low since the last start
   logic         core_busy;
+  logic         core_ready;
+  logic         config_waiting;
+  logic         config_hold;
   logic         core_start;
+  logic         enable_copy;
+  logic         register_held;            // reg_rst_n seen on core_clk
   logic [3:0]   sticky;
   logic [3:0]   events;
   logic [15:0]  frames;
@@ -117,6 +125,13 @@ module cwr_regs
     .rst_n(core_rst_n),
     .test_mode(test_mode),
     .reset(core_held)
+  );
+
+  cwr_reset_sync u_register_reset_view (
+    .clk(core_clk),
+    .rst_n(reg_rst_n),
+    .test_mode(test_mode),
+    .reset(register_held)
   );
 
   cwr_sync #(.WIDTH(1)) u_ack_sync (
@@ -132,7 +147,7 @@ module cwr_regs
   );
 
   // ADDRESS DECODE
-  assign access = reg_req && (port_state == PORT_IDLE);
+  assign access = reg_req && (port_state == PORT_IDLE) && !reg_reset;
   assign config_target = (reg_addr <= ADDR_PILOT_LAST);
 
   always_comb begin
@@ -177,9 +192,18 @@ module cwr_regs
   // Configuration registers change only while no transfer holds them.
   assign config_write = access && reg_write && config_target && (xfer_state == XFER_IDLE);
 
+  // A register reset drops xfer_req on its first cycle but clears the data and
+  // operation that the request holds only once it has been low for two cycles,
+  // so the core never samples them while they change.
+  always_ff @(posedge reg_clk) begin
+    request_was_up <= xfer_req;
+  end
+
+  assign data_reset = reg_reset && !xfer_req && !request_was_up;
+
   // CONFIGURATION REGISTERS
   always_ff @(posedge reg_clk) begin
-    if (reg_reset) begin
+    if (data_reset) begin
       ctrl_enable <= 1'b0;
       ctrl_k <= K_RESET;
       cwsize <= '0;
@@ -198,9 +222,9 @@ module cwr_regs
 
   // TRANSFER ENGINE
   // Every operation crosses on one four-phase handshake, with xfer_op and the
-  // data held while xfer_req is high. A transfer is dropped when the core is
-  // seen in reset, and the core ignores a request already up when it leaves
-  // reset.
+  // data held while xfer_req is high. A transfer is dropped when either side
+  // is reset, and the core then waits for the request to fall before it
+  // starts another.
   assign engine_free = (xfer_state == XFER_IDLE) && !ack_seen && !core_held && !config_write;
   assign start_config = engine_free && copy_pending;
   assign start_port = engine_free && !copy_pending && (port_state == PORT_CORE) && !port_started;
@@ -211,7 +235,6 @@ module cwr_regs
       xfer_req <= 1'b0;
       xfer_done <= 1'b0;
       xfer_ok <= 1'b0;
-      xfer_op <= OP_CONFIG;
     end else begin
       xfer_done <= 1'b0;
       case (xfer_state)
@@ -246,6 +269,9 @@ module cwr_regs
         end
       endcase
     end
+    if (data_reset) begin
+      xfer_op <= OP_CONFIG;
+    end
   end
 
   // core_result holds while core_ack is high, so it is taken with ack_seen.
@@ -272,9 +298,6 @@ module cwr_regs
       port_ack <= 1'b0;
       port_rdata <= '0;
       port_started <= 1'b0;
-      prof_addr <= '0;
-      prof_lo <= '0;
-      prof_hi <= '0;
       profile_lost <= 1'b0;
     end else begin
       case (port_state)
@@ -360,13 +383,24 @@ module cwr_regs
         end
       endcase
     end
+    if (data_reset) begin
+      prof_addr <= '0;
+      prof_lo <= '0;
+      prof_hi <= '0;
+    end
   end
 
   assign reg_ack = port_ack && !reg_reset;
   assign reg_rdata = reg_ack ? port_rdata : 32'd0;
 
   // CORE SIDE HANDSHAKE
-  assign core_start = req_seen && core_armed && !core_busy && !core_reset;
+  // A configuration copy waits one cycle with cfg_enable low before it loads.
+  // The page loader copies the settings a cycle after it takes a map_last
+  // beat, so a beat taken under the old enable must still find the old
+  // settings.
+  assign core_ready = req_seen && core_armed && !core_busy && !core_reset && !register_held;
+  assign config_waiting = core_ready && (xfer_op == OP_CONFIG);
+  assign core_start = core_ready && (config_hold || (xfer_op != OP_CONFIG));
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -374,12 +408,15 @@ module cwr_regs
       core_ack <= 1'b0;
       core_busy <= 1'b0;
       prof_wr_req <= 1'b0;
+      config_hold <= 1'b0;
     end else begin
-      if (core_start) begin
+      if (core_start || register_held) begin
         core_armed <= 1'b0;
       end else if (!req_seen) begin
         core_armed <= 1'b1;
       end
+
+      config_hold <= config_waiting && !config_hold;
 
       // A profile write that outlived its request is finished without an
       // acknowledge, because the request now up may be a new one.
@@ -405,10 +442,14 @@ module cwr_regs
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       cfg_valid <= 1'b0;
+      enable_copy <= 1'b0;
       cfg_enable <= 1'b0;
     end else if (core_start && (xfer_op == OP_CONFIG)) begin
       cfg_valid <= 1'b1;
+      enable_copy <= ctrl_enable;
       cfg_enable <= ctrl_enable;
+    end else begin
+      cfg_enable <= enable_copy && !config_waiting;
     end
   end
 
