@@ -177,7 +177,11 @@ module cwr_regs
     end else if (reg_addr == ADDR_CWSIZE) begin
       local_rdata = cwsize;
     end else if (reg_addr <= ADDR_PILOT_LAST) begin
-      local_rdata = pilots[32 * (reg_addr - 6'h02) +: 32];
+      for (int word = 0; word < 8; word++) begin
+        if (reg_addr[3:0] == 4'(word + 2)) begin
+          local_rdata = pilots[32 * word +: 32];
+        end
+      end
     end else if (reg_addr == ADDR_PROF_ADDR) begin
       local_rdata = {24'd0, prof_addr};
     end else if (reg_addr == ADDR_PROF_LO) begin
@@ -215,7 +219,11 @@ module cwr_regs
       end else if (reg_addr == ADDR_CWSIZE) begin
         cwsize <= reg_wdata;
       end else begin
-        pilots[32 * (reg_addr - 6'h02) +: 32] <= reg_wdata;
+        for (int word = 0; word < 8; word++) begin
+          if (reg_addr[3:0] == 4'(word + 2)) begin
+            pilots[32 * word +: 32] <= reg_wdata;
+          end
+        end
       end
     end
   end
