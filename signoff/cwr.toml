@@ -2,7 +2,7 @@ include = "signoff/cwr.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "build/flow/results/asap7/cwr/base/1_2_yosys.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 

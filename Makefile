@@ -1,0 +1,127 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan macros pins pdn taps scan place cts-trial check-floorplan picture FORCE
+
+BUILD ?= build/flow
+SDC_A ?= constraints/mode_a.sdc
+SDC_B ?= constraints/mode_b.sdc
+THREADS = 8
+export BUILD_DIR = $(abspath $(BUILD))
+export FLOW_DIR = $(abspath flow)
+
+# SYNTHESIS
+# The platform's own list is repeated here because a value on the command line replaces it.
+# DFFHQx4 has no scan twin, so yosys must map to DFFHQN.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# ORFS copies the SDC into its results folder, so it gets one that sources mode A where it lies.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+       WORK_HOME=$(BUILD_DIR) NUM_CORES=$(THREADS) SDC_FILE=$(BUILD_DIR)/synth.sdc DONT_USE_CELLS='$(DONT_USE)'
+ifdef RTL_FILES
+ORFS += RTL_FILES='$(abspath $(RTL_FILES))'
+else
+RTL_FILES = rtl/cwr_pkg.sv $(filter-out rtl/cwr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+export SYNTH_ODB = $(BUILD_DIR)/results/asap7/cwr/base/1_synth.odb
+
+# A stage runs again when the content of its inputs changes, whatever their dates.
+define hash
+$(BUILD)/$(1).hash: $(2) FORCE
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+OPENROAD = openroad -exit -no_init -threads $(THREADS)
+run = $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
+
+# STAGES
+$(eval $(call hash,synth,$(RTL_FILES) flow/config.mk $(SDC_A)))
+$(SYNTH_ODB): $(BUILD)/synth.hash
+	echo "source $(abspath $(SDC_A))" > $(BUILD)/synth.sdc
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	grep -A60 "=== design hierarchy ===" $(BUILD_DIR)/reports/asap7/cwr/base/synth_stat.txt | head -80 || true
+
+$(eval $(call hash,floorplan,$(SYNTH_ODB) flow/floorplan.tcl))
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/floorplan.hash
+	$(call run,floorplan)
+
+$(eval $(call hash,macros,$(BUILD)/2_1_floorplan.odb flow/macros.tcl))
+$(BUILD)/2_2_macros.odb: $(BUILD)/macros.hash
+	$(call run,macros)
+
+$(eval $(call hash,pins,$(BUILD)/2_2_macros.odb flow/pins.tcl))
+$(BUILD)/2_3_pins.odb: $(BUILD)/pins.hash
+	$(call run,pins)
+
+$(eval $(call hash,pdn,$(BUILD)/2_3_pins.odb flow/pdn.tcl))
+$(BUILD)/2_4_pdn.odb: $(BUILD)/pdn.hash
+	$(call run,pdn)
+
+$(eval $(call hash,taps,$(BUILD)/2_4_pdn.odb flow/taps.tcl))
+$(BUILD)/2_5_taps.odb: $(BUILD)/taps.hash
+	$(call run,taps)
+
+$(eval $(call hash,scan,$(BUILD)/2_5_taps.odb flow/scan_swap.tcl))
+$(BUILD)/2_6_scan.odb: $(BUILD)/scan.hash
+	$(call run,scan_swap)
+
+export SDC_MODE_A = $(abspath $(SDC_A))
+export SDC_MODE_B = $(abspath $(SDC_B))
+$(eval $(call hash,place,$(BUILD)/2_6_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/timing.tcl flow/libraries.tcl flow/routing.tcl $(SDC_A) $(SDC_B)))
+$(BUILD)/3_place.odb: $(BUILD)/place.hash
+	$(call run,place)
+	MODE=mode_b SDC_FILE=$(SDC_MODE_B) TIMING_DB=$(BUILD_DIR)/3_place.odb \
+	  $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/place_mode_b.log
+
+$(eval $(call hash,cts_trial,$(BUILD)/3_place.odb flow/cts_trial.tcl flow/clock_report.tcl flow/timing.tcl flow/libraries.tcl flow/routing.tcl $(SDC_A) $(SDC_B)))
+$(BUILD)/4_cts_trial.odb: $(BUILD)/cts_trial.hash
+	$(call run,cts_trial)
+	MODE=mode_b SDC_FILE=$(SDC_MODE_B) TIMING_DB=$(BUILD_DIR)/4_cts_trial.odb CLOCK_TREE=1 \
+	  $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/cts_trial_mode_b.log
+
+synth: $(SYNTH_ODB)
+floorplan: $(BUILD)/2_1_floorplan.odb
+macros: $(BUILD)/2_2_macros.odb
+pins: $(BUILD)/2_3_pins.odb
+pdn: $(BUILD)/2_4_pdn.odb
+taps: $(BUILD)/2_5_taps.odb
+scan: $(BUILD)/2_6_scan.odb
+place: $(BUILD)/3_place.odb
+cts-trial: $(BUILD)/4_cts_trial.odb
+
+# REPORTS
+check-floorplan: $(BUILD)/3_place.odb
+	DB=$(BUILD_DIR)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+picture: $(BUILD)/placed.png
+$(BUILD)/placed.png: $(BUILD)/3_place.odb flow/picture.tcl flow/picture.py
+	DB=$(BUILD_DIR)/3_place.odb IMAGE=$(abspath $@) openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(BUILD)/logs/picture.log
+
+# FLOW CHECKS
+# The placed database is read with each mode's SDC. A supply pin left open, an unfixed or
+# stray macro, an illegal placement or a name in an SDC that matches nothing fails.
+.PHONY: flow-checks
+flow-checks: $(BUILD)/3_place.odb
+	for mode in mode_a mode_b shift; do \
+	  CHECK_DB=$(BUILD_DIR)/3_place.odb CHECK_SDC=constraints/$$mode.sdc FLOW_DIR=$(FLOW_DIR) \
+	    $(OPENROAD) flow/checks.tcl 2>&1 | tee $(BUILD)/logs/checks_$$mode.log || exit 1; \
+	  if grep -E "WARNING STA-[0-9]+.*not found" $(BUILD)/logs/checks_$$mode.log; then \
+	    echo "FLOW CHECK FAIL: constraints/$$mode.sdc names an object that does not exist"; exit 1; \
+	  fi; \
+	done
+
+# SIGN-OFF
+# The signoff command judges; each run gets a folder of its own because a run empties it.
+SIGNOFF = signoff run signoff/cwr.toml
+.PHONY: function early signoff
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
+
+early: $(BUILD)/3_place.odb
+	$(SIGNOFF) --early $(BUILD)/3_place.odb --out build/signoff/early -j $(THREADS)
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci: function place flow-checks early check-floorplan

@@ -1,0 +1,67 @@
+# CLOCK INSERTION AND SKEW
+# Rising-edge latency at every flop and macro clock pin of each tree, counted from the
+# clock port, so the muxes are included. The mux's own select flops are not tree sinks.
+proc tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set tree_sinks [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_clock_mux/* [$inst getName]]} continue
+  set master [$inst getMaster]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set term [[$iterm getMTerm] getName]
+    if {[$master isBlock]} {
+      if {![regexp {clk$} $term]} continue
+    } elseif {$term ne "CLK" || ![regexp {^(SDF|DFF)} [$master getName]]} {
+      continue
+    }
+    dict lappend tree_sinks [tree_root [$iterm getNet]] "[$inst getName]/$term"
+  }
+}
+
+proc latency_range {pins} {
+  set earliest 1e30
+  set latest -1e30
+  set first ""
+  set last ""
+  foreach name $pins {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set first $name
+    }
+    if {$arrival > $latest} {
+      set latest $arrival
+      set last $name
+    }
+  }
+  return [list $earliest $latest $first $last]
+}
+
+dict for {root pins} $tree_sinks {
+  lassign [latency_range $pins] earliest latest first last
+  if {$last eq ""} {
+    puts "tree $root: [llength $pins] sinks, not clocked in this mode"
+    continue
+  }
+  puts [format "tree %s: %d sinks, insertion %.1f to %.1f ps, skew %.1f ps (earliest %s, latest %s)" \
+    $root [llength $pins] $earliest $latest [expr {$latest - $earliest}] $first $last]
+  set macro_pins [lsearch -all -inline -regexp $pins {clk$}]
+  if {[llength $macro_pins]} {
+    lassign [latency_range $macro_pins] earliest latest
+    puts [format "  of which %d macro clock pins: %.1f to %.1f ps" [llength $macro_pins] $earliest $latest]
+  }
+}

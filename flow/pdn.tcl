@@ -1,0 +1,37 @@
+read_db $::env(BUILD_DIR)/2_3_pins.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, straps on M5, M6 and M7, and a ring on M6 and M7 in the core margin.
+# The M7 straps take about a tenth of M7's tracks, well inside the two thirds left to the
+# block, and become the block's supply pins.
+define_pdn_grid -name core -pins M7
+add_pdn_ring -grid core -layers {M6 M7} -widths 0.544 -spacings 0.32 -core_offsets 0.96
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0 -extend_to_core_ring
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# MACRO GRID
+# Every macro has its supply on horizontal M4 rails. M5 straps cross them at a 2.7 um
+# pitch and join the core's M6 straps above.
+define_pdn_grid -name macros -macro -default -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(BUILD_DIR)/2_4_pdn.odb
