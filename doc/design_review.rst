@@ -28,14 +28,15 @@ First review
      - serious
      - The context keeps the bits still owed (as ``r - 1``, 14 bits), and
        the loop compares the minislot's bits with it.
-     - review (16,200-bit codewords at 12 bits a cell, ``K = 8``)
+     - frame_b, grant_reuse (16,200-bit codewords at 12 bits a cell,
+       ``K = 8``)
    * - R2
      - Add, compare and subtract in series make the context loop two carry
        chains, about 1,020 ps in LVT at SS against the 889 ps period.
      - serious
      - The minislot's bits ``b`` and ``S - b`` are computed a stage ahead,
        and the loop is one carry chain with two selects, about 680 ps.
-     - placed timing at SS
+     - placed timing at SS (first placement record)
    * - R3
      - A test mux ahead of the glitch-free mux puts three cells on the clock
        path (162 ps in LVT), and a tree reaching sinks about 370 um away
@@ -44,7 +45,7 @@ First review
      - ``scan_clk`` is a third leg of the mux, and a source passes only one
        gating cell and the OR (about 90 ps in SLVT). The tree is SLVT with a
        trunk on M6 and M7 and is held to 240 ps.
-     - trial clock tree
+     - trial clock tree (first placement record): 375 ps, still open
    * - R4
      - With the select flops on ``core_rst_n``, a core reset in mode B forces
        a leg on in mid-phase and cuts pulses, and the core briefly runs on
@@ -52,7 +53,7 @@ First review
      - serious
      - The select flops are reset only by ``clk_rst_n``. A core reset leaves
        the mux running.
-     - reset_core, in mode B
+     - reset_core_b
    * - R5
      - With 50 beats held (write pointer 70, read pointer 20), a core reset
        alone clears the write pointer. Gray(70) to 0 flips four bits, the read
@@ -64,7 +65,7 @@ First review
        side through a synchronizer, ``dec_valid`` and the drain wait until
        both sides are released, and the minimum reset length covers the
        crossing both ways.
-     - reset_core, reset_dec, reset_min
+     - reset_core, reset_core_b, reset_dec, reset_sweep
    * - R6
      - A ready driven by a synchronously reset flip-flop is still high at the
        edge where the reset takes effect. One beat is then taken by logic
@@ -74,7 +75,7 @@ First review
      - Each ready and acknowledge is gated by its domain's synchronized
        reset, on the same edge as the logic behind it (with synchronous
        assertion, see S1).
-     - reset_core, reset_reg, reset_min
+     - reset_core, reset_random, and the port rules checked in every run
    * - R7
      - In a short frame (``K = 6``, few granted minislots) the plan pass ends
        early and the page is freed, and the next map overwrites masks that
@@ -83,7 +84,7 @@ First review
      - A page is freed only when its frame's last beat has passed ingest and
        its plan pass is done. ``eq_ready`` is held while a frame's page is
        not loaded.
-     - frames (smallest frame, sparse grants, maps loaded as early as
+     - small (smallest frame, sparse grants, maps loaded as early as
        ``map_ready`` allows)
    * - R8
      - Grant 5 ends frame N owing 5,120 bits of a 5,940-bit codeword. In
@@ -93,7 +94,7 @@ First review
      - The map entry carries the burst's ``first`` and ``last`` flags.
        ``first`` restarts the context and ``last`` closes the codeword, and
        both travel in the descriptor.
-     - frames (grant numbers reused with open codewords), review
+     - grant_reuse (grant numbers reused with open codewords)
    * - R9
      - The latency count left out the macro output register and the
        descriptor beat, and the crossing can take four ``dec_clk`` cycles
@@ -102,8 +103,8 @@ First review
      - All stages are counted (9 core cycles and 4 ``dec_clk`` cycles, about
        13.6 core cycles in mode A). The Gray pointers stay in Gray code, and the
        descriptor enters the FIFO ahead of the cell beats.
-     - workload, frame_b, review (last granted minislot in the last block
-       and in the first)
+     - workload (mode A), frame_b (mode B), each with the last granted
+       minislot in the last block and in the first
    * - R10
      - Two 84 um bank rows take 168 of the 214 um height. The store field
        cannot sit in the middle, and the 42 um profile macro does not fit
@@ -119,7 +120,7 @@ First review
      - ``clk_sel`` and the resets are held in shift by case analysis and by
        the test procedure, and a core reset follows the fall of
        ``test_mode``.
-     - scan shift simulation
+     - scan shift simulation, not built yet
    * - R12
      - The profile table has no spare page, and a profile write during
        traffic can change a frame's modulation halfway through its plan pass.
@@ -127,7 +128,7 @@ First review
      - A profile write is applied only between two frames' plan passes and is
        acknowledged once applied. Each frame is planned with the table as it
        stood either before or after the write.
-     - frames, review
+     - workload (a profile write during traffic)
 
 Second reading
 --------------
@@ -151,7 +152,7 @@ Second reading
        synchronizer per domain, and each ready or valid is gated by that
        synchronized reset on the same edge as the logic behind it. Only the
        clock mux's select flops keep an asynchronous reset.
-     - reset_core, reset_dec, reset_reg, reset_min
+     - reset_random, reset_sweep, and the port rules checked in every run
    * - S2
      - After a decoder reset in the middle of a minislot, the FIFO restarts
        with the rest of that minislot's cell beats, and the decoder reads
@@ -160,7 +161,7 @@ Second reading
      - After a flush the write side drops beats until the next descriptor,
        and ``dec_restart`` is high with the first beat after any flush, which
        is always a descriptor.
-     - reset_dec, reset_core
+     - reset_dec, reset_sweep
    * - S3
      - After a core reset in the middle of frame N, ingest pairs the next
        frame start with the first page completed after the reset. If the
@@ -170,7 +171,7 @@ Second reading
      - The page header and the equalizer's first beat (``eq_frame``) carry a
        frame number. Ingest pairs them and discards the older. The cut
        frame and page are dropped and the next complete pair is handled.
-     - reset_core, frames
+     - reset_core, reset_random, errors
    * - S4
      - A write of ``CTRL.k`` from 8 to 6 while a frame arrives makes ingest
        store eight symbols while the plan pass and the drain walk six, and the
@@ -179,17 +180,21 @@ Second reading
      - A page takes a copy of ``K``, ``CWSIZE`` and the pilot patterns when
        its last beat is taken, and ingest, the plan pass and the drain use
        that copy.
-     - frames (register writes during traffic)
+     - workload (``CTRL.k`` written after a page has loaded and before its
+       frame arrives)
    * - S5
-     - A minislot whose cells are all pilots or excluded, or whose profile
-       code is unused, reaches the plan queue. The drain sends a descriptor
-       with no cells, outside the field's range of 1 to 64, or counts bits
-       for a code that has no modulation.
+     - A frame whose only grant starts at block 100 has 100 minislots with no
+       data ahead of it. If each reaches the plan queue and sends a
+       descriptor, the first codeword cell follows about 100 extra beats,
+       over 110 core cycles after the frame's last beat against 16, and the
+       eight-entry queue cannot hide them because it refills at one a cycle.
      - serious
-     - The plan pass drops such minislots before the queue, and the first
-       entry of a frame always carries cells. The map source must put
-       ``first`` and ``last`` only on minislots with data.
-     - review
+     - The plan pass drops minislots with no data cells or an unused profile
+       code before the queue, so a frame's first queue entry always carries
+       cells. The map source must put ``first`` and ``last`` only on minislots
+       with data.
+     - workload, frame_b (the only granted minislot in the last block, 12
+       core cycles at most)
    * - S6
      - A global-route adjustment on M7 only lowers the router's average use.
        Our straps and the detailed router can still take any track, so the
@@ -198,7 +203,7 @@ Second reading
      - A third of M7's tracks, chosen as specific tracks, is blocked across
        the whole block for our straps and detailed routing, left open in the
        hand-off LEF and listed in the integration notes.
-     - routing, floorplan check in CI
+     - routing, not built yet: the flow so far sets the M7 adjustment only
 
 Checked and found to hold
 -------------------------

@@ -670,7 +670,8 @@ We plan for ``A_c`` of about 5,500 to 7,000 um2:
      - 327.8 x 218.5
 
 The floorplan script applies this rule to the cell area of the first
-synthesis, and the run that sets the outline records it. The height is at
+synthesis. With ``A_c`` = 7,009 um2 the core is 328.482 x 218.160 um and the
+die 337.122 x 226.800 um, at 48.0% utilization. The height is at
 least 208 um, 168 um for the store field and 40 um above it for the north
 band, and is rounded up to whole multiples of 2.16 um (eight rows) so that
 macros flush with the north and south edges both have their pins on track.
@@ -993,10 +994,36 @@ of ``K`` symbols needs ``K + 1`` slots so that the next frame can start, so
 banks (2,808.96 um2), two bank output registers of 128 bits, four stage-1
 registers with their selects, and its share of the write fan-out.
 
-The value is chosen after the first synthesis. That synthesis is run with
-``SYMBOL_SLOTS = 9``, and the cells of one slot, taken from the same netlist,
-give the counts at 8 and 7. We keep the value whose count comes nearest
-50,000 cells, and the larger one at equal distance because it allows longer
-frames. No logic is added to reach the count. The outline is then derived
-again with the rule above. Until that synthesis the design is built with
-``SYMBOL_SLOTS = 9``.
+The first synthesis was run at each value, with the flow's own settings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - ``SYMBOL_SLOTS``
+     - ``K`` at most
+     - cells
+     - flip-flops
+     - cell area (um2)
+   * - 7
+     - 6
+     - 51,147
+     - 8,503
+     - 6,337
+   * - 8
+     - 7
+     - 53,998
+     - 8,884
+     - 6,658
+   * - 9
+     - 8
+     - 57,104
+     - 9,285
+     - 7,009
+
+Seven slots come nearest 50,000 cells, but they cap frames at six symbols,
+and the requirements carry frames of up to eight symbols. We keep
+``SYMBOL_SLOTS = 9``. A slot costs about 2,950 cells, mostly crossbar selects
+and bank output registers, so the 57,104 cells are 14% over the planned
+50,000 and well inside the ceiling of the specification's limits. No logic is
+added or removed to reach a count.

@@ -1,0 +1,30 @@
+Runs
+====
+
+One row a run that reached a stage worth recording. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and the SDC's uncertainty; before the
+clock tree the clocks are ideal, so hold is not judged. Timing rests on the
+SRAMs' typical-only views and is an estimate until sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 12 12 8 10 8 12
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - `first placement <first_placement.rst>`_
+     - 2072b4a
+     - global placement, trial tree
+     - 0 (mode_a +30, mode_b +74 worst)
+     - 0
+     - not judged
+     - 0
+     - not routed
+     - 7,865 placed, 7,009 at synthesis
