@@ -122,6 +122,36 @@ function:
 early: $(BUILD)/3_place.odb
 	$(SIGNOFF) --early $(BUILD)/3_place.odb --out build/signoff/early -j $(THREADS)
 
+# OWN CHECKS
+# What the signoff command does not measure: the clock switch at random phase and a
+# four-state start from reset.
+.PHONY: clock-switch four-state
+clock-switch:
+	python3 tests/clock_switch/run.py
+
+four-state:
+	python3 tests/four_state/run.py
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: function place flow-checks early check-floorplan
+ci: function clock-switch four-state place flow-checks early check-floorplan
+
+# ROUTING
+.PHONY: cts route final
+$(eval $(call hash,cts,$(BUILD)/3_place.odb flow/cts.tcl flow/clock_report.tcl flow/timing.tcl flow/libraries.tcl flow/routing.tcl $(SDC_A) $(SDC_B)))
+$(BUILD)/4_cts.odb: $(BUILD)/cts.hash
+	$(call run,cts)
+	MODE=mode_b SDC_FILE=$(SDC_MODE_B) TIMING_DB=$(BUILD_DIR)/4_cts.odb CLOCK_TREE=1 \
+	  $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/cts_mode_b.log
+
+$(eval $(call hash,route,$(BUILD)/4_cts.odb flow/route.tcl flow/libraries.tcl flow/routing.tcl $(SDC_A)))
+$(BUILD)/5_route.odb: $(BUILD)/route.hash
+	$(call run,route)
+
+$(eval $(call hash,final,$(BUILD)/5_route.odb flow/final.tcl))
+$(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(BUILD)/final.hash
+	$(call run,final)
+
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds

@@ -627,7 +627,9 @@ same edge. Every clock must run while a reset is low.
      - 40 ns
      - Returns every register held in the register domain to its reset
        value and ends any access. The core takes the reset values as one
-       configuration write and keeps its last complete copy until then.
+       configuration write and keeps its last complete copy until then. A
+       profile write that is still waiting in the core is applied first, so
+       the copy can wait for the plan pass in progress.
        ``STATUS`` bits 0 to 3 and ``FRAMES`` are kept in the core and are
        cleared only by a core reset.
 

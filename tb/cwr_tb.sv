@@ -25,6 +25,14 @@ module cwr_tb;
   localparam int P_ITERATIONS = 11;
   localparam int P_STALL_CYCLES = 12;
   localparam int P_FIGURES = 13;
+  localparam int P_CUT_TRIALS = 15;
+  localparam int P_CUT_WORD = 16;
+  localparam int P_CUT_BAD_LO = 17;
+  localparam int P_CUT_BAD_HI = 18;
+  localparam int P_CUT_GOOD_LO = 19;
+  localparam int P_CUT_GOOD_HI = 20;
+  localparam int P_CUT_RELEASE_PS = 21;
+  localparam int P_CUT_STEP_PS = 22;
 
   // REGISTER OPERATIONS
   localparam int OP_END = 0;
@@ -215,7 +223,7 @@ module cwr_tb;
   // CASE DATA
   string test_name = "workload";
   string case_dir;
-  logic [31:0] params [0:15];
+  logic [31:0] params [0:23];
   logic [127:0] reg_ops [0:REG_OPS_MAX-1];
   logic [127:0] map_mem [0:MAP_BEATS_MAX-1];
   logic [319:0] eq_mem [0:EQ_BEATS_MAX-1];
@@ -423,13 +431,16 @@ module cwr_tb;
   realtime reg_fall_time = -1.0;
   realtime enable_rewrite_time = 1.0e12;
   // The core takes the register reset values like a configuration write, which crosses clocks,
-  // so readies are judged against CTRL.enable only from 150 ns after the reset edge.
+  // so readies are judged against CTRL.enable only from 150 ns after the reset edge. A reset that
+  // cuts a profile write is not judged, because that copy then waits for the write, which waits
+  // for the plan pass in progress.
+  bit profile_cut = 1'b0;
   always @(negedge reg_rst_n) begin
     reg_epoch++;
     reg_fall_time = $realtime;
     enable_rewrite_time = 1.0e12;
     enable_off_from = $realtime + 150.0;
-    enable_off_armed = 1'b1;
+    enable_off_armed = !profile_cut;
   end
 
   // WATCHDOG
@@ -675,6 +686,7 @@ module cwr_tb;
   end
 
   // EQUALIZER DRIVER
+  int eq_waiting_token = 0;
   initial begin
     logic [319:0] record;
     int frame;
@@ -694,6 +706,8 @@ module cwr_tb;
         end
       end
       while (!wait_met(int'(record[303:296]), int'(record[319:304]))) begin
+        if (record[303:296] == 8'(WAIT_TOKEN))
+          eq_waiting_token = int'(record[319:304]);
         eq_valid = 1'b0;
         @(posedge core_clock);
         #DRIVE;
@@ -1217,6 +1231,66 @@ module cwr_tb;
       end
       after_release(1'b1);
     end
+    if (params[P_CUT_TRIALS] > 0)
+      scenario_profile_cut();
+  endtask
+
+  // The trial frame's last beat is held, so its plan pass, and a PROF_HI write of a wrong word
+  // behind it, wait in the core. A register reset cuts the write. After the configuration is
+  // written again, the right word goes out CUT_LEAD reg_clk cycles after an anchor edge, and the
+  // held beat is released at an offset from that edge which grows by cut_step_ps every trial, so
+  // that in some trial the new request meets the completion of the cut write.
+  localparam int CUT_ANCHOR = 150;      // reg_clk cycles from the reset, past the rewrite
+  localparam int CUT_LEAD = 4;
+
+  task automatic scenario_profile_cut();
+    bit ended;
+    bit anchored;
+    bit rewritten;
+    for (int trial = 0; trial < params[P_CUT_TRIALS]; trial++) begin
+      tokens = 2 * trial + 1;
+      wait (eq_waiting_token == 2 * trial + 2);
+
+      lock_port();
+      reg_write_locked(PROF_ADDR, params[P_CUT_WORD], ended);
+      reg_write_locked(PROF_LO, params[P_CUT_BAD_LO], ended);
+      fork
+        reg_write_locked(PROF_HI, params[P_CUT_BAD_HI], fork_ended);
+      join_none
+      #60.0;
+      profile_cut = 1'b1;
+      pulse_resets(1'b0, 1'b0, 1'b1, RESET_MIN_PS);
+      wait (!reg_req);
+      reg_lock = 1'b0;
+
+      anchored = 1'b0;
+      rewritten = 1'b0;
+      fork
+        begin
+          after_release(1'b1);
+          lock_port();
+          reg_write_locked(PROF_ADDR, params[P_CUT_WORD], ended);
+          reg_write_locked(PROF_LO, params[P_CUT_GOOD_LO], ended);
+          wait (anchored);
+          repeat (CUT_LEAD)
+            @(posedge reg_clk);
+          #DRIVE;
+          reg_write_locked(PROF_HI, params[P_CUT_GOOD_HI], ended);
+          unlock_port();
+          rewritten = 1'b1;
+        end
+      join_none
+
+      repeat (CUT_ANCHOR)
+        @(posedge reg_clk);
+      anchored = 1'b1;
+      #((params[P_CUT_RELEASE_PS] + trial * params[P_CUT_STEP_PS]) / 1000.0);
+      tokens = 2 * trial + 2;
+      wait (rewritten);
+      profile_cut = 1'b0;
+    end
+    tokens = 2 * params[P_CUT_TRIALS] + 1;
+    $display("%0.3f ns: %0d profile writes cut by a register reset", $realtime, params[P_CUT_TRIALS]);
   endtask
 
   task automatic scenario_random();

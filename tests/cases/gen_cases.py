@@ -35,7 +35,9 @@ WAIT_TOKEN = 3      # tokens handed out by the reset scenario
 # PARAMETER WORDS
 PARAMS = ("reg_ops", "map_beats", "eq_beats", "exp_beats", "frames", "clk_sel",
           "ready_mode", "ready_percent", "scenario", "variants", "watchdog_us",
-          "iterations", "stall_cycles", "figures", "seed")
+          "iterations", "stall_cycles", "figures", "seed",
+          "cut_trials", "cut_word", "cut_bad_lo", "cut_bad_hi", "cut_good_lo", "cut_good_hi",
+          "cut_release_ps", "cut_step_ps")
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -641,17 +643,56 @@ def alternating_frames(case, count, k, block_range, pilots=PILOTS):
 
 
 def reset_case(name, seed, scenario, clk_sel, count, k, block_range, iterations, tokens=False,
-               watchdog_us=150, ready_mode=READY_HIGH, ready_percent=100, pilots=PILOTS):
+               watchdog_us=150, ready_mode=READY_HIGH, ready_percent=100, pilots=PILOTS, cut_trials=0):
     case = Case(name, seed=seed, clk_sel=clk_sel, scenario=scenario, variants=VARIANTS_FRESH,
                 iterations=iterations, watchdog_us=watchdog_us, ready_mode=ready_mode,
                 ready_percent=ready_percent)
     entries = alternating_frames(case, count, k, block_range, pilots)
-    case.configure(k, words_used(entries), pilots=pilots)
+    cut_entries = profile_cut_entries(cut_trials)
+    case.configure(k, words_used(entries + cut_entries), pilots=pilots)
     for index, frame_entries in enumerate(entries):
         wait = (WAIT_TOKEN, index + 1) if tokens else (WAIT_NONE, 0)
         case.add_frame(len(frame_entries), frame_entries, header_wait=wait, first_wait=wait)
+    if cut_trials:
+        add_profile_cut(case, cut_entries)
     case.finish(status_mask=0)
     return case
+
+
+# PROFILE WRITE CUT BY A REGISTER RESET
+# Each trial frame holds its plan pass, and with it a PROF_HI write of a wrong word, until the
+# bench releases the frame's last beat. A register reset cuts that write, and the bench then
+# writes the right word again so that its request meets the cut write's late completion. The
+# release moves by cut_step_ps a trial across about ten core cycles. Every trial frame and the
+# closing frame read the word, so it must hold the right value once the second write is done.
+CUT_PROFILE = 1
+CUT_BLOCKS = 14
+CUT_GRANT = 60
+
+
+def profile_cut_entries(trials):
+    frames = []
+    for _ in range(trials + 1 if trials else 0):
+        entries = [cwr.Entry(grant=CUT_GRANT, profile=CUT_PROFILE) for _ in range(CUT_BLOCKS)]
+        entries[0].first = True
+        entries[-1].last = True
+        frames.append(entries)
+    return frames
+
+
+def add_profile_cut(case, frames):
+    word = 16 * CUT_PROFILE
+    good = case.library.words[word]
+    bad = 0x1111111111111111
+    assert bad != good
+    trials = len(frames) - 1
+    case.params.update(cut_trials=trials, cut_word=word, cut_bad_lo=bad & MASK32, cut_bad_hi=bad >> 32,
+                       cut_good_lo=good & MASK32, cut_good_hi=good >> 32,
+                       cut_release_ps=5300, cut_step_ps=300)
+    for trial, entries in enumerate(frames):
+        start = (WAIT_TOKEN, 2 * trial + 1)
+        last = (WAIT_TOKEN, 2 * trial + 2) if trial < trials else (WAIT_NONE, 0)
+        case.add_frame(len(entries), entries, header_wait=start, first_wait=start, last_wait=last)
 
 
 def case_reset_core():
@@ -667,7 +708,7 @@ def case_reset_dec():
 
 
 def case_reset_reg():
-    return reset_case("reset_reg", 24, SCENARIO_REG, 0, 56, 6, (4, 8), 10)
+    return reset_case("reset_reg", 24, SCENARIO_REG, 0, 56, 6, (4, 8), 10, cut_trials=24)
 
 
 def case_reset_random():
