@@ -1,0 +1,40 @@
+Mutants
+=======
+
+Run at commit 160d4e6 with ``make function`` (``signoff --only
+lock,design,bench,mutants,goals``): 28 of 30 mutants caught over all modules
+and 19 of 20 in control logic, with 93 more set aside by the tool's rule for
+RAM pins, unused reads and scan mode.
+
+At commit 0defa76 the control draw had one more survivor::
+
+    survivor 101 (control): rtl/cwr_regs.sv:409: '!core_busy' stuck at 1,
+    in the logic of u_regs.core_ready
+
+The term keeps a new core request from starting while a profile write, cut
+from the register side by a register reset, still waits in the core for the
+plan pass. Without it the next ``PROF_HI`` write is either acknowledged and
+never applied, or leaves the port hung, but only when it starts within about
+two core cycles of the waiting write being applied. The ``reset_reg`` case now
+holds a frame's last beat so that its plan pass stalls, cuts a profile write
+with a register reset, writes the word again and releases the beat at 24
+points across about eight core cycles. With the mutant applied by hand the run
+fails (``write of PROF_HI not acknowledged within 3000 reg_clk cycles``); the
+unmodified design passes every run.
+
+Three survivors stay, each with the reason no port-level test reaches it:
+
+* ``cwr_sram_store.sv:11``, a store bank's clock inverted. The bank then reads
+  half a cycle early, but its output register samples a cycle after the read
+  and the drain never reads one slot in two cycles running, so in zero-delay
+  simulation nothing at the ports changes. The effect is a half-cycle timing
+  path, which static timing judges.
+* ``cwr_test_clock_mux.sv:17``, the clk_b leg's select flops on the falling
+  edge. The gate's latch still passes whole pulses, and the switch takes half
+  a clk_b cycle less, which no port shows. The clock switch check on the mux
+  alone does catch it (``first output edge on rising edge 2 of clk_b after the
+  release``), but that check is not a bench of the top.
+* ``cwr_ingest.sv:127``, ``slot_free != 4'd0`` in the held frame start. A
+  frame start is resolved only while no frame is open, when at most one whole
+  frame holds slots. That is at most eight of nine, so a slot is always free
+  and the term cannot change the outcome.

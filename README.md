@@ -30,8 +30,8 @@ GDS and the whole sign-off run are still open, and every open item stands in
 | bench latency, last input beat to first cell beat | 16 core cycles | 12 | `make function` | 0defa76 |
 | drain of a full frame in mode B | 4,180 cycles | 4,046 | `make function` | 0defa76 |
 | bench runs passing | 12 of 12 | 12 of 12 | `make function` | 0defa76 |
-| mutants caught, all modules | 85% of 30 | 93% (28) | `make function` | 0defa76 |
-| mutants caught, control logic | 70% of 20 | 90% (18) | `make function` | 0defa76 |
+| mutants caught, all modules | 85% of 30 | 93% (28) | `make function` | 160d4e6 |
+| mutants caught, control logic | 70% of 20 | 95% (19) | `make function` | 160d4e6 |
 | line and branch coverage | 90% | 98.9% and 96.9% | `signoff --only coverage` | 0defa76 |
 | cells at synthesis | about 50,000 | 57,104 | `make synth` | 0defa76 |
 | utilization at the floorplan | 48% | 48.0% (core 328.5 x 218.2 um) | `make floorplan` | 2072b4a |
@@ -42,6 +42,8 @@ GDS and the whole sign-off run are still open, and every open item stands in
 | clock insertion from clk_a and clk_b | 350 ps | 375 and 377 ps (trial tree) | `make cts-trial` | 2072b4a |
 | clock skew, core tree | 80 ps | 78.9 ps (trial tree) | `make cts-trial` | 2072b4a |
 | constraints: lock, sdc, constrained, exceptions | pass | pass in all three modes | `make early` | 2072b4a |
+| clock switch: shortest pulse at the mux output | 444.44 ps | 444.44 ps, no cell lost or repeated | `make clock-switch` | 160d4e6 |
+| four-state start: control outputs known after reset | all | all | `make four-state` | 160d4e6 |
 
 Timing figures rest on the SRAMs' typical-only views and are estimates. Hold,
 the fast corner, routing, DRC, LVS, power and IR drop have not been run.
@@ -65,7 +67,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the bench and mutants (`make function`), the flow from synthesis
+It runs the bench, mutants and goals (`make function`), the clock switch
+and four-state checks (`make clock-switch four-state`), the flow from synthesis
 through global placement (`make place`), the flow checks on the placed
 database in every mode (`make flow-checks`), `signoff --early` on it
 (`make early`) and the floorplan and scan check (`make check-floorplan`).
