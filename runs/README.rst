@@ -28,3 +28,6 @@ SRAMs' typical-only views and is an estimate until sign-off.
      - 0
      - not routed
      - 7,865 placed, 7,009 at synthesis
+
+Records: `first synthesis <first_synthesis.rst>`_, `first placement
+<first_placement.rst>`_, `mutants <mutants.rst>`_.
