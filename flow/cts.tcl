@@ -1,0 +1,124 @@
+read_db $::env(BUILD_DIR)/3_place.odb
+
+source $::env(FLOW_DIR)/libraries.tcl
+read_sdc $::env(SDC_MODE_A)
+source $::env(FLOW_DIR)/routing.tcl
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS OFF THE TREE
+# Left on their nets, the macros get a tree of their own that clocks them well ahead of
+# the flops. Their clock pins are taken off here, each with the flops of its old net,
+# and joined to the register tree once it is built.
+proc is_flop {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || ![regexp {clk$} [[$iterm getMTerm] getName]]} continue
+    set flops {}
+    foreach sink [$net getITerms] {
+      if {[is_flop [$sink getInst]]} {
+        lappend flops [$sink getInst]
+      }
+    }
+    if {[llength $flops] == 0} {
+      error "no flop shares the clock of [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend macro_clocks [list $iterm $flops]
+    $iterm disconnect
+  }
+}
+puts "[llength $macro_clocks] macro clock pins taken off the tree"
+
+# MUXES AT THE ROOT
+# The tree builder moves a net's driver towards its sinks, so the mux cells are held
+# where placement put them, under their clock pins.
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(dec_|reg_)?clock_mux/} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# CLOCK TREE
+# Trees start at the three mux outputs. The legs into the glitch-free mux get none,
+# because a tree there would delay one source and not the other. Buffers 120 um apart
+# saved one level but only 4 ps of insertion and cost 16 ps of skew, so they stay 80 um apart.
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {![is_flop $inst] || [string match u_clock_mux/* [$inst getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {[lsearch -exact $tree_nets [$net getName]] < 0} {
+    lappend tree_nets [$net getName]
+  }
+}
+puts "clock trees on: $tree_nets"
+clock_tree_synthesis \
+  -clk_nets $tree_nets \
+  -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -sink_clustering_enable \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 50 \
+  -distance_between_buffers 80 \
+  -repair_clock_nets
+
+# SRAM CLOCK PINS ON THE REGISTER TREE
+# Each joins the net of the leaf buffer nearest to its clock pin.
+foreach pair $macro_clocks {
+  lassign $pair iterm flops
+  lassign [$iterm getAvgXY] found x y
+  set best 1e30
+  foreach flop $flops {
+    set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set leaf [$driver getNet]
+    }
+  }
+  $iterm connect $leaf
+}
+detailed_placement
+
+# CONSTRAINTS ON THE BUILT TREE
+# Port budgets now count from the tree's mean arrival, so the SDC is read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_MODE_A)
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+
+# TIMING REPAIR
+# Only the slow corner is loaded here: with the fast one too, the tree builder picks a dummy
+# load from the fast Liberty and finds no layout for it (CTS-0118). Hold at the fast corner
+# is repaired ahead of global routing.
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+global_connect
+write_db $::env(BUILD_DIR)/4_cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_cell_usage
+puts "mode_a after the tree at SS"
+report_tns
+report_wns
+report_worst_slack -max
+report_tns -min
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 4 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 4 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+source $::env(FLOW_DIR)/clock_report.tcl

@@ -1,0 +1,45 @@
+read_db $::env(BUILD_DIR)/5_route.odb
+
+# FILL
+# Fillers only: decap cells placed after routing can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement
+global_connect
+
+set final $::env(BUILD_DIR)/6_final
+write_db $final.odb
+write_def $final.def
+
+# GDS
+# KLayout reads the LEFs through the technology file, whose paths count from the DEF's
+# folder, so it is written for that folder. The SRAM views ship no layout, so their cells
+# are allowed to stay empty.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+set layouts {}
+foreach vt {L R SL} {
+  lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  lappend layouts $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+foreach macro {fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64} {
+  lappend lefs $platform/lef/$macro.lef
+}
+set technology $::env(BUILD_DIR)/objects/klayout.lyt
+file mkdir [file dirname $technology]
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $platform/KLayout/asap7.lyt \
+  --output $technology \
+  --lef-files {*}$lefs \
+  --reference-dir [file dirname $final.def] >@ stdout 2>@ stderr
+
+set ::env(GDS_ALLOW_EMPTY) {fake.*}
+exec klayout -zz \
+  -rd design_name=[[ord::get_db_block] getName] \
+  -rd in_def=$final.def \
+  -rd in_files=[join $layouts] \
+  -rd seal_file= \
+  -rd out_file=$final.gds \
+  -rd tech_file=$technology \
+  -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+puts "wrote $final.gds"
