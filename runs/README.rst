@@ -28,6 +28,15 @@ SRAMs' typical-only views and is an estimate until sign-off.
      - 0
      - not routed
      - 7,865 placed, 7,009 at synthesis
+   * - `first route <first_route.rst>`_
+     - affee54
+     - clock tree, global route, detailed route at 9 markers
+     - mode_a +0.8 after global-route repair
+     - 0
+     - -4.4 at FF
+     - 0
+     - 9 (M4 spacing)
+     - not measured
 
 Records: `first synthesis <first_synthesis.rst>`_, `first placement
-<first_placement.rst>`_, `mutants <mutants.rst>`_.
+<first_placement.rst>`_, `mutants <mutants.rst>`_, `first route <first_route.rst>`_.

@@ -21,8 +21,9 @@ the east edge.
 
 The design is **not signed off**. The RTL, its testbench, the constraints and
 the flow through global placement are in place, and placed timing meets the
-period at the slow corner in both functional modes. The clock tree, routing,
-GDS and the whole sign-off run are still open, and every open item stands in
+period at the slow corner in both functional modes. A first clock tree and
+route reach 9 detailed-route markers; the GDS and the whole sign-off run are
+still open, and every open item stands in
 `signoff/pending` with its figure. RTL freeze has not been declared.
 
 | target | limit | measured | run | commit |
@@ -41,6 +42,7 @@ GDS and the whole sign-off run are still open, and every open item stands in
 | SLVT share of cells | 35% | 21.4% placed | `make place` | 2072b4a |
 | clock insertion from clk_a and clk_b | 350 ps | 375 and 377 ps (trial tree) | `make cts-trial` | 2072b4a |
 | clock skew, core tree | 80 ps | 78.9 ps (trial tree) | `make cts-trial` | 2072b4a |
+| detailed-route markers (first route) | 0 | 9, M4 spacing | `make route` | affee54 |
 | constraints: lock, sdc, constrained, exceptions | pass | pass in all three modes | `make early` | 2072b4a |
 | clock switch: shortest pulse at the mux output | 444.44 ps | 444.44 ps, no cell lost or repeated | `make clock-switch` | 160d4e6 |
 | four-state start: control outputs known after reset | all | all | `make four-state` | 160d4e6 |
@@ -51,8 +53,8 @@ the fast corner, routing, DRC, LVS, power and IR drop have not been run.
 Closed: the interface and the specification, the reference model and the
 twelve bench runs with their mutants, the per-mode constraints, and the flow
 through placement with timing met in both modes. Open: the clock tree's
-insertion (25 ps over at the trial tree), scan flush, routing and GDS, and the
-whole sign-off at both corners. `runs/` holds the run table and the records.
+insertion (25 ps over), scan flush, the last routing markers and the GDS,
+and the whole sign-off at both corners. `runs/` holds the run table and the records.
 
 ## Tools
 
