@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan macros pins pdn taps scan place cts-trial check-floorplan picture FORCE
+.PHONY: synth floorplan macros pins pdn taps scan place check-floorplan picture FORCE
 
 BUILD ?= build/flow
 SDC_A ?= constraints/mode_a.sdc
@@ -75,12 +75,6 @@ $(BUILD)/3_place.odb: $(BUILD)/place.hash
 	MODE=mode_b SDC_FILE=$(SDC_MODE_B) TIMING_DB=$(BUILD_DIR)/3_place.odb \
 	  $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/place_mode_b.log
 
-$(eval $(call hash,cts_trial,$(BUILD)/3_place.odb flow/cts_trial.tcl flow/clock_report.tcl flow/timing.tcl flow/libraries.tcl flow/routing.tcl $(SDC_A) $(SDC_B)))
-$(BUILD)/4_cts_trial.odb: $(BUILD)/cts_trial.hash
-	$(call run,cts_trial)
-	MODE=mode_b SDC_FILE=$(SDC_MODE_B) TIMING_DB=$(BUILD_DIR)/4_cts_trial.odb CLOCK_TREE=1 \
-	  $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/cts_trial_mode_b.log
-
 synth: $(SYNTH_ODB)
 floorplan: $(BUILD)/2_1_floorplan.odb
 macros: $(BUILD)/2_2_macros.odb
@@ -89,7 +83,6 @@ pdn: $(BUILD)/2_4_pdn.odb
 taps: $(BUILD)/2_5_taps.odb
 scan: $(BUILD)/2_6_scan.odb
 place: $(BUILD)/3_place.odb
-cts-trial: $(BUILD)/4_cts_trial.odb
 
 # REPORTS
 check-floorplan: $(BUILD)/3_place.odb
@@ -137,14 +130,27 @@ four-state:
 ci: function clock-switch four-state place flow-checks early check-floorplan
 
 # ROUTING
-.PHONY: cts route final
+.PHONY: cts hold grt route final
 $(eval $(call hash,cts,$(BUILD)/3_place.odb flow/cts.tcl flow/clock_report.tcl flow/timing.tcl flow/libraries.tcl flow/routing.tcl $(SDC_A) $(SDC_B)))
 $(BUILD)/4_cts.odb: $(BUILD)/cts.hash
 	$(call run,cts)
 	MODE=mode_b SDC_FILE=$(SDC_MODE_B) TIMING_DB=$(BUILD_DIR)/4_cts.odb CLOCK_TREE=1 \
 	  $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/cts_mode_b.log
 
-$(eval $(call hash,route,$(BUILD)/4_cts.odb flow/route.tcl flow/libraries.tcl flow/routing.tcl $(SDC_A)))
+# Hold at both corners, one session a mode.
+hold_run = MODE=$(1) SDC_FILE=$(abspath constraints/$(1).sdc) HOLD_IN=$(BUILD_DIR)/$(2).odb HOLD_OUT=$(BUILD_DIR)/$(3).odb \
+  $(OPENROAD) flow/hold.tcl 2>&1 | tee $(BUILD)/logs/hold_$(1).log
+$(eval $(call hash,hold,$(BUILD)/4_cts.odb flow/hold.tcl flow/corners.tcl flow/routing.tcl constraints/mode_a.sdc constraints/mode_b.sdc constraints/shift.sdc))
+$(BUILD)/4_3_hold_shift.odb: $(BUILD)/hold.hash
+	$(call hold_run,mode_a,4_cts,4_1_hold_mode_a)
+	$(call hold_run,mode_b,4_1_hold_mode_a,4_2_hold_mode_b)
+	$(call hold_run,shift,4_2_hold_mode_b,4_3_hold_shift)
+
+$(eval $(call hash,grt,$(BUILD)/4_3_hold_shift.odb flow/grt.tcl flow/corners.tcl flow/routing.tcl $(SDC_A)))
+$(BUILD)/5_1_grt.odb: $(BUILD)/grt.hash
+	$(call run,grt)
+
+$(eval $(call hash,route,$(BUILD)/5_1_grt.odb flow/route.tcl flow/corners.tcl flow/clock_report.tcl flow/routing.tcl $(SDC_A)))
 $(BUILD)/5_route.odb: $(BUILD)/route.hash
 	$(call run,route)
 
@@ -153,5 +159,22 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(BUILD)/final.hash
 	$(call run,final)
 
 cts: $(BUILD)/4_cts.odb
+hold: $(BUILD)/4_3_hold_shift.odb
+grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+
+# HAND-OFF VIEWS
+# GDS, netlist, SPEF, the abstract with the reserved M7 bands open, a timing view for each
+# functional mode and corner, and the SDC of each mode.
+HANDOFF = build/handoff
+.PHONY: handoff
+handoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	mkdir -p $(HANDOFF)
+	HANDOFF_DIR=$(abspath $(HANDOFF)) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(BUILD)/logs/abstract.log
+	for mode in mode_a mode_b; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner SDC_FILE=$(abspath constraints)/$$mode.sdc HANDOFF_DIR=$(abspath $(HANDOFF)) \
+	    $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(BUILD)/logs/timing_model_$${mode}_$$corner.log || exit 1; \
+	done; done
+	cp $(BUILD)/6_final.gds $(HANDOFF)/cwr.gds
+	cp constraints/mode_a.sdc constraints/mode_b.sdc constraints/shift.sdc $(HANDOFF)/

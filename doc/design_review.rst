@@ -203,7 +203,8 @@ Second reading
      - A third of M7's tracks, chosen as specific tracks, is blocked across
        the whole block for our straps and detailed routing, left open in the
        hand-off LEF and listed in the integration notes.
-     - routing, not built yet: the flow so far sets the M7 adjustment only
+     - power grid stage (30 obstructions of 59 tracks, 1,770 of 5,267 M7
+       tracks); the floorplan check fails a database without them
 
 Checked and found to hold
 -------------------------

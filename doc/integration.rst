@@ -122,11 +122,12 @@ Routing over the block
 The block routes on M1 to M7. A third of the M7 tracks, all vertical at 64 nm
 pitch, is reserved for the other channels' buses over the block. Our M7
 supply straps come in pairs every 10.8 um, and in each such pitch one band of
-3.6 um, clear of the pair, runs across the full height of the block and is
-kept free of our wires and straps. The hand-off LEF leaves these bands open
-and obstructs the rest of M7, and its open M7 area matches the reserved set.
-The chip must not route over the block on M1 to M6, or on M7 outside those
-bands.
+59 tracks (3.776 um), centred between two pairs, runs across the full height
+of the block and is kept free of our wires and straps. The first band starts
+at x = 10.480 um from the die's lower left corner, and the 30 bands repeat
+every 10.8 um. The hand-off abstract leaves these bands open and obstructs
+the rest of M7. The chip must not route over the block on M1 to M6, or on M7
+outside those bands.
 
 Power
 -----

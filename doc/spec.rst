@@ -726,12 +726,13 @@ Routing layers
 Signals and supplies use M1 to M7. The east-west buses over the store field
 run on M6, and M7 carries the clock trunk and the top straps of the grid. A
 third of M7's tracks is reserved for the other channels' buses over the block.
-These are specific tracks, one band a third of the strap pitch wide (3.6 um)
-in each 10.8 um pitch of our M7 straps, clear of the strap pair and across
-the full height of the block. They are blocked across the whole block for our
-straps and for detailed routing. The hand-off LEF leaves them open, and the
-integration notes list them. At a core width of 320 um the block has about
-5,000 M7 tracks (64 nm pitch), of which about 1,670 are reserved.
+These are specific tracks: one band of 59 tracks (3.776 um) in each 10.8 um
+pitch of our M7 straps, centred in the gap between two strap pairs and
+running across the full height of the block. The power grid stage places an
+M7 obstruction over each band, so neither our straps nor detailed routing
+can use them. The hand-off abstract leaves them open, and the integration
+notes list them. The die is 337.122 um wide, which gives 5,267 M7 tracks at a
+64 nm pitch. The 30 bands reserve 1,770 of them, or 33.6%.
 
 Power grid
 ~~~~~~~~~~

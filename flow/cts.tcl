@@ -45,8 +45,12 @@ foreach inst [$block getInsts] {
 
 # CLOCK TREE
 # Trees start at the three mux outputs. The legs into the glitch-free mux get none,
-# because a tree there would delay one source and not the other. Buffers 120 um apart
-# saved one level but only 4 ps of insertion and cost 16 ps of skew, so they stay 80 um apart.
+# because a tree there would delay one source and not the other. On the first placement,
+# with the SRAM clock pins hung on the register tree, the core tree's insertion at SS was
+# 296 to 375 ps with BUFx8 to BUFx24, 294 to 364 with automatic clustering, 297 to 365
+# with BUFx12, 276 to 349 with BUFx16f and 269 to 343 with BUFx12f alone (skew 74 ps).
+# BUFx12f alone it is. Buffers 120 um apart, or clusters of 20 within 40 um, lowered the
+# earliest sinks but not the latest, and raised skew to 92 and 96 ps.
 set tree_nets {}
 foreach inst [$block getInsts] {
   if {![is_flop $inst] || [string match u_clock_mux/* [$inst getName]]} continue
@@ -58,8 +62,8 @@ foreach inst [$block getInsts] {
 puts "clock trees on: $tree_nets"
 clock_tree_synthesis \
   -clk_nets $tree_nets \
-  -root_buf BUFx24_ASAP7_75t_SL \
-  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list BUFx12f_ASAP7_75t_SL \
   -sink_clustering_enable \
   -sink_clustering_size 30 \
   -sink_clustering_max_diameter 50 \
@@ -67,7 +71,14 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each joins the net of the leaf buffer nearest to its clock pin.
+# Each SRAM clock pin gets a buffer of its own, driven from the parent of the leaf buffer
+# nearest to it, and placed outside the macro's pin edge. Hung straight on a leaf, the
+# pins' load made them the latest sinks of their trees (core skew 80.2 ps, of which 9 ps
+# from the contexts' pins); with a buffer each, the core skew was 69.9 ps and the decoder
+# tree's 29.7 ps instead of 74.5.
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffers [dict create]
 foreach pair $macro_clocks {
   lassign $pair iterm flops
   lassign [$iterm getAvgXY] found x y
@@ -79,11 +90,30 @@ foreach pair $macro_clocks {
     set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
     if {$distance < $best} {
       set best $distance
-      set leaf [$driver getNet]
+      set parent [[[$driver getInst] findITerm A] getNet]
     }
   }
-  $iterm connect $leaf
+  set macro [$iterm getInst]
+  set key "[$macro getName] [$parent getName]"
+  if {![dict exists $macro_buffers $key]} {
+    set name "clkbuf_macro_[dict size $macro_buffers]"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    if {[$macro getOrient] eq "MY"} {
+      set buffer_x [expr {$x + round(2.3 * $dbu)}]
+    } else {
+      set buffer_x [expr {$x - round(2.3 * $dbu) - [$buffer_master getWidth]}]
+    }
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    dict set macro_buffers $key $net
+  }
+  $iterm connect [dict get $macro_buffers $key]
 }
+puts "[dict size $macro_buffers] SRAM clock buffers"
 detailed_placement
 
 # CONSTRAINTS ON THE BUILT TREE

@@ -2,13 +2,15 @@ read_db $::env(BUILD_DIR)/5_route.odb
 
 # FILL
 # Fillers only: decap cells placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# A row takes fillers of its own Vt, so each of the three flavors is offered.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement
 global_connect
 
 set final $::env(BUILD_DIR)/6_final
 write_db $final.odb
 write_def $final.def
+write_verilog $final.v
 
 # GDS
 # KLayout reads the LEFs through the technology file, whose paths count from the DEF's

@@ -97,6 +97,10 @@ puts [format "west strip %.2f um, field %.2f um, east strip %.2f um" \
   [expr {$field_left - $core_left}] $field_width [expr {$core_right - $field_left - $field_width}]]
 
 # STORE BANKS
+# The lowest pin of a bank lies 48 nm above its edge, and the bank below is a wide M4
+# obstruction, which M4 must clear by 72 nm. Abutted, the two rows left nine spacing
+# markers that detailed routing could not remove, so the rows stand ten M4 tracks apart.
+set bank_gap 0.48
 # Bank 1 of slot s in the south row, bank 0 above it, both in column s. The left column of
 # each pair is mirrored so that the pins of four banks face one channel. Column 8 is
 # mirrored too and faces the lane merge in the east strip.
@@ -112,7 +116,7 @@ foreach inst $banks {
     set x [expr {$x + $bank_width + $channel}]
     set orientation R0
   }
-  set y [expr {$bank == 1 ? $core_bottom : $core_bottom + $bank_height}]
+  set y [expr {$bank == 1 ? $core_bottom : $core_bottom + $bank_height + $bank_gap}]
   put $inst $x $y $orientation
 }
 

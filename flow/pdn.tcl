@@ -34,4 +34,30 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# M7 RESERVATION
+# In each 10.8 um pitch of the M7 strap pairs, one band of 59 tracks (3.776 um), centred in
+# the gap between two pairs, is kept for the other channels' buses over the block: the 30
+# bands hold a third of the die's M7 tracks. An obstruction across the die's full height
+# keeps our detailed routing out of each; the straps above already leave them clear. A band
+# starts half a track ahead of an M7 track, so that it holds whole tracks.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set m7 [[[ord::get_db] getTech] findLayer M7]
+lassign [[$block findTrackGrid $m7] getGridPatternX 0] track_origin track_count track_pitch
+set strap_pitch [expr {round(10.8 * $dbu)}]
+set pair_left [expr {[$core xMin] + round(2.0 * $dbu)}]
+set pair_right [expr {$pair_left + round((2 * 0.544 + 0.32) * $dbu)}]
+set gap [expr {$pair_left + $strap_pitch - $pair_right}]
+set band_width [expr {59 * $track_pitch}]
+set bands 0
+for {set left [expr {$pair_right + ($gap - $band_width) / 2}]} {$left + $band_width <= [$core xMax]} {incr left $strap_pitch} {
+  set start [expr {$track_origin + (($left - $track_origin) / $track_pitch) * $track_pitch - $track_pitch / 2}]
+  odb::dbObstruction_create $block $m7 $start [$die yMin] [expr {$start + $band_width}] [$die yMax]
+  incr bands
+}
+puts [format "M7 reservation: %d bands of %.2f um, %.1f%% of the core width" $bands \
+  [expr {double($band_width) / $dbu}] [expr {100.0 * $bands * $band_width / [$core dx]}]]
+
 write_db $::env(BUILD_DIR)/2_4_pdn.odb

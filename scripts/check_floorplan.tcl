@@ -177,8 +177,11 @@ for {set slot 0} {$slot < 9} {incr slot} {
   }
   set upper [[dict get $banks $slot 0] getBBox]
   set lower [[dict get $banks $slot 1] getBBox]
-  if {[$upper xMin] != [$lower xMin] || [$upper yMin] != [$lower yMax]} {
-    fail "bank 0 of slot $slot is not right above bank 1"
+  # The lowest pin of bank 0 lies 48 nm above its edge and must clear bank 1's M4
+  # obstruction by 72 nm, the spacing to wide metal.
+  set gap [microns [expr {[$upper yMin] - [$lower yMax]}]]
+  if {[$upper xMin] != [$lower xMin] || $gap < 0.048 || $gap > 1.08} {
+    fail [format "bank 0 of slot %d is not above bank 1 with a gap of 0.048 to 1.08 um (%.3f)" $slot $gap]
   }
   if {$slot % 2 && [dict exists $banks [expr {$slot - 1}] 1]} {
     set left [[dict get $banks [expr {$slot - 1}] 1] getBBox]
@@ -256,6 +259,59 @@ if {![regexp {set_global_routing_layer_adjustment M7 ([0-9.]+)} $routing -> rese
   fail "flow/routing.tcl does not reserve a third of M7"
 }
 set top [[[ord::get_db] getTech] findLayer M7]
+
+# M7 RESERVATION
+# Bands of obstruction on M7 across the die's full height, holding at least a third of the
+# die's M7 tracks, and no supply wire of ours inside one. Signal wires are judged on the
+# routed layout.
+lassign [[$block findTrackGrid $top] getGridPatternX 0] track_origin track_count track_pitch
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $top} continue
+  if {[$box yMin] > [$die yMin] || [$box yMax] < [$die yMax]} {
+    fail "an M7 obstruction at x [format %.3f [microns [$box xMin]]] does not span the die"
+  }
+  lappend bands [list [$box xMin] [$box xMax]]
+}
+set reserved 0
+set last -1
+foreach band [lsort -integer -index 0 $bands] {
+  lassign $band x1 x2
+  if {$x1 < $last} {
+    fail "M7 obstructions overlap at x [format %.3f [microns $x1]]"
+  }
+  set last $x2
+  for {set track $track_origin} {$track < $x2} {incr track $track_pitch} {
+    if {$track - $track_pitch / 2 >= $x1 && $track + $track_pitch / 2 <= $x2} {
+      incr reserved
+    }
+  }
+}
+set die_tracks [expr {[$die dx] / $track_pitch}]
+puts [format "M7 reservation: %d bands, %d of %d tracks (%.1f%%)" [llength $bands] $reserved $die_tracks \
+  [expr {100.0 * $reserved / $die_tracks}]]
+if {3 * $reserved < $die_tracks} {
+  fail "M7 obstructions hold $reserved of $die_tracks M7 tracks, less than a third"
+}
+proc in_band {x1 x2} {
+  foreach band $::bands {
+    if {$x1 < [lindex $band 1] && [lindex $band 0] < $x2} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $top && [in_band [$wire xMin] [$wire xMax]]} {
+        fail "supply wire of [$net getName] in a reserved M7 band at x [format %.3f [microns [$wire xMin]]]"
+        break
+      }
+    }
+  }
+}
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {

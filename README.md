@@ -40,8 +40,8 @@ still open, and every open item stands in
 | placed setup slack, mode_b, SS (estimate) | WNS 0 | WNS 0, worst +74 ps | `make place` | 2072b4a |
 | global-route overflow at placement | 0 | 0 | `make place` | 2072b4a |
 | SLVT share of cells | 35% | 21.4% placed | `make place` | 2072b4a |
-| clock insertion from clk_a and clk_b | 350 ps | 375 and 377 ps (trial tree) | `make cts-trial` | 2072b4a |
-| clock skew, core tree | 80 ps | 78.9 ps (trial tree) | `make cts-trial` | 2072b4a |
+| clock insertion from clk_a and clk_b | 350 ps | 375 and 377 ps (trial tree) | trial tree, since removed | 2072b4a |
+| clock skew, core tree | 80 ps | 78.9 ps (trial tree) | trial tree, since removed | 2072b4a |
 | detailed-route markers (first route) | 0 | 9, M4 spacing | `make route` | affee54 |
 | constraints: lock, sdc, constrained, exceptions | pass | pass in all three modes | `make early` | 2072b4a |
 | clock switch: shortest pulse at the mux output | 444.44 ps | 444.44 ps, no cell lost or repeated | `make clock-switch` | 160d4e6 |
@@ -75,7 +75,7 @@ through global placement (`make place`), the flow checks on the placed
 database in every mode (`make flow-checks`), `signoff --early` on it
 (`make early`) and the floorplan and scan check (`make check-floorplan`).
 Each flow stage has a target of its own (`synth floorplan macros pins pdn taps
-scan place cts-trial`), saves its database under `build/flow/` and reruns when
+scan place cts hold grt route final`), saves its database under `build/flow/` and reruns when
 the content of its inputs changes.
 
 ## Layout of the repository
