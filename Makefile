@@ -125,6 +125,16 @@ clock-switch:
 four-state:
 	python3 tests/four_state/run.py
 
+# OWN CHECKS OF THE FINAL LAYOUT
+# Scan flush through every chain of the final netlist, and the clock, utilization and SLVT
+# figures at each corner and mode, on the routed extraction.
+.PHONY: scan-flush figures
+scan-flush: $(BUILD)/6_final.odb
+	python3 tests/scan_flush/run.py --netlist $(BUILD)/6_final.v --work build/scan_flush
+
+figures: $(BUILD)/6_final.odb
+	DB=$(BUILD_DIR)/6_final.odb SPEF=$(BUILD_DIR)/5_route.spef LOG_DIR=build/figures python3 scripts/figures.py
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci: function clock-switch four-state place flow-checks early check-floorplan
@@ -178,3 +188,15 @@ handoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	done; done
 	cp $(BUILD)/6_final.gds $(HANDOFF)/cwr.gds
 	cp constraints/mode_a.sdc constraints/mode_b.sdc constraints/shift.sdc $(HANDOFF)/
+
+# SIGN-OFF OF THE FINAL LAYOUT
+# Every check runs to the end, and the target fails afterwards if one of them failed.
+.PHONY: signoff
+signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	status=0; \
+	$(SIGNOFF) --out build/signoff/cwr -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory scan-flush || status=1; \
+	$(MAKE) --no-print-directory figures || status=1; \
+	$(MAKE) --no-print-directory clock-switch four-state || status=1; \
+	DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	exit $$status

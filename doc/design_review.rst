@@ -120,7 +120,8 @@ First review
      - ``clk_sel`` and the resets are held in shift by case analysis and by
        the test procedure, and a core reset follows the fall of
        ``test_mode``.
-     - scan shift simulation, not built yet
+     - scan shift simulation (``make scan-flush``), which enters and leaves
+       shift in this order and checks the core clock after the reset
    * - R12
      - The profile table has no spare page, and a profile write during
        traffic can change a frame's modulation halfway through its plan pass.

@@ -56,6 +56,7 @@ set die [$block getDieArea]
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} continue
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
