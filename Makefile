@@ -140,7 +140,7 @@ figures: $(BUILD)/6_final.odb
 ci: function clock-switch four-state place flow-checks early check-floorplan
 
 # ROUTING
-.PHONY: cts hold grt route final
+.PHONY: cts hold grt route eco final
 $(eval $(call hash,cts,$(BUILD)/3_place.odb flow/cts.tcl flow/clock_report.tcl flow/timing.tcl flow/libraries.tcl flow/routing.tcl $(SDC_A) $(SDC_B)))
 $(BUILD)/4_cts.odb: $(BUILD)/cts.hash
 	$(call run,cts)
@@ -164,7 +164,11 @@ $(eval $(call hash,route,$(BUILD)/5_1_grt.odb flow/route.tcl flow/corners.tcl fl
 $(BUILD)/5_route.odb: $(BUILD)/route.hash
 	$(call run,route)
 
-$(eval $(call hash,final,$(BUILD)/5_route.odb flow/final.tcl))
+$(eval $(call hash,eco,$(BUILD)/5_route.odb flow/eco.tcl flow/corners.tcl flow/routing.tcl $(SDC_A)))
+$(BUILD)/5_2_eco.odb: $(BUILD)/eco.hash
+	$(call run,eco)
+
+$(eval $(call hash,final,$(BUILD)/5_2_eco.odb flow/final.tcl))
 $(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(BUILD)/final.hash
 	$(call run,final)
 
@@ -172,6 +176,7 @@ cts: $(BUILD)/4_cts.odb
 hold: $(BUILD)/4_3_hold_shift.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_2_eco.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
 # HAND-OFF VIEWS

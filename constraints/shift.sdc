@@ -18,9 +18,10 @@ set_case_analysis 1 [get_ports {clk_sel clk_rst_n core_rst_n dec_rst_n reg_rst_n
 # With scan_en high an SDFH takes SI alone (its Liberty next state is the inverse of SI), but
 # the kit gives its D pin a hold check with no condition as well. Shift would then time the
 # D paths between the register, decoder and core trees, which are asynchronous in function,
-# and hold repair would load them with buffers. D pins and the SRAM inputs, whose contents
-# shift leaves undefined anyway, get no hold check in this mode. SI paths keep theirs, and
-# the scan flush simulation shifts every chain with D ignored.
+# and hold repair would load them with buffers. Register-to-register paths into D pins and
+# into the SRAM inputs, whose contents shift leaves undefined anyway, get no hold check in
+# this mode. SI paths and port paths keep theirs, and the scan flush simulation shifts every
+# chain with D ignored.
 set capture_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
 foreach macro [get_cells -quiet -hierarchical -filter "ref_name =~ fake*"] {
     foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
@@ -30,7 +31,7 @@ foreach macro [get_cells -quiet -hierarchical -filter "ref_name =~ fake*"] {
     }
 }
 if {[llength $capture_pins]} {
-    set_false_path -hold -to $capture_pins
+    set_false_path -hold -from [all_registers] -to $capture_pins
 }
 
 # ENVIRONMENT

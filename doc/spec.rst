@@ -427,9 +427,11 @@ Clock tree
 ~~~~~~~~~~
 
 One tree behind the mux serves both sources. The mux is placed at its root at
-the north centre, the two legs are the same cells, and the tree is SLVT with a
-trunk on M6 and M7 and large buffers. The SRAM clock pins are sinks of the
-same tree. Insertion delay must be at most 350 ps from either source, mux
+the north centre, the two legs are the same cells, and the tree is built of
+SLVT ``BUFx12f`` buffers with its wires on M5 and above. The SRAM clock pins
+are taken off the tree while it is built, and each then gets a buffer of its
+own, driven from the parent of the leaf buffer nearest to it, so that the
+macros' pin load does not make them the latest sinks. Insertion delay must be at most 350 ps from either source, mux
 included, and skew at most 80 ps in each domain. A trial tree on the first
 placement confirms both before the RTL is frozen.
 
@@ -637,6 +639,18 @@ the functional modes the scan ports are timed at 40% of their chain's clock,
 and clocks, resets, ``clk_sel`` and ``test_mode`` are asynchronous. A core
 reset is required after ``test_mode`` falls, because the legs can cut a pulse
 while ``test_mode`` moves.
+
+Shift carries one timing exception inside ``scan_clk``. Register-to-register
+paths that end on an ``SDFH`` D pin or on an SRAM input have no hold check in
+shift. The kit's ``SDFH`` gives its D pin a hold check with no condition, yet
+its Liberty next state is the inverse of SI whenever SE is high, and
+``scan_en`` is held high throughout shift, so D is never captured there. The
+SRAMs are written with whatever the chains hold, so their contents are
+undefined after shift whatever the hold margin at their inputs. Without the
+exception, shift would time the paths between the register, decoder and core
+trees, which are asynchronous in the functional modes, and hold repair put
+5,286 buffers on them. SI paths and port paths keep their hold checks. The
+scan flush simulation shifts every chain with D ignored.
 
 Floorplan
 ---------
