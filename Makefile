@@ -110,7 +110,7 @@ flow-checks: $(BUILD)/3_place.odb
 SIGNOFF = signoff run signoff/cwr.toml
 .PHONY: function early signoff
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants,goals --out build/signoff/function -j $(THREADS)
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage,goals --out build/signoff/function -j $(THREADS)
 
 early: $(BUILD)/3_place.odb
 	$(SIGNOFF) --early $(BUILD)/3_place.odb --out build/signoff/early -j $(THREADS)

@@ -24,7 +24,11 @@ the flow through global placement are in place, and placed timing meets the
 period at the slow corner in both functional modes. A first clock tree and
 route reach 9 detailed-route markers; the GDS and the whole sign-off run are
 still open, and every open item stands in
-`signoff/pending` with its figure. RTL freeze has not been declared.
+`signoff/pending` with its figure.
+
+RTL freeze is declared at commit 0defa76, the last change to `rtl/`. From
+there coverage runs in CI (`make function`), and a later RTL change needs a
+reason from a report, a review or a failing test.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
