@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan macros pins pdn taps scan place check-floorplan picture FORCE
+.PHONY: synth floorplan macros pins pdn taps scan place check-floorplan picture routed-picture FORCE
 
 BUILD ?= build/flow
 SDC_A ?= constraints/mode_a.sdc
@@ -91,6 +91,10 @@ check-floorplan: $(BUILD)/3_place.odb
 picture: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(BUILD)/3_place.odb flow/picture.tcl flow/picture.py
 	DB=$(BUILD_DIR)/3_place.odb IMAGE=$(abspath $@) openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(BUILD)/logs/picture.log
+
+routed-picture: $(BUILD)/routed.png
+$(BUILD)/routed.png: $(BUILD)/6_final.odb flow/picture.tcl flow/picture.py
+	ROUTED=1 DB=$(BUILD_DIR)/6_final.odb IMAGE=$(abspath $@) openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(BUILD)/logs/routed_picture.log
 
 # FLOW CHECKS
 # The placed database is read with each mode's SDC. A supply pin left open, an unfixed or

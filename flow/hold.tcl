@@ -4,17 +4,11 @@
 read_db $::env(HOLD_IN)
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
+# In shift the SDC opens the scan leg's gate for the timer (see there), so that the core
+# tree is clocked and counts in the port budgets' mean arrival.
+set ::scan_leg_open 1
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/routing.tcl
-
-# In shift, test_mode holds the scan leg's gate enable at 1, and the timer then passes no
-# clock edge through the gate, so no register would be clocked here. For this repair alone,
-# test_mode is freed and the two idle legs are held off at their gates instead, which is
-# what test_mode at 1 does to them. Sign-off reads the shift SDC as it is.
-if {$::env(MODE) eq "shift"} {
-  unset_case_analysis [get_ports test_mode]
-  set_case_analysis 0 [get_pins {u_clock_mux/u_gate_a/u_cell/ENA u_clock_mux/u_gate_b/u_cell/ENA}]
-}
 
 estimate_parasitics -placement
 puts "$::env(MODE) before hold repair"

@@ -11,8 +11,9 @@ options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config
 lefdef.lef_files = [lef_folder + name + ".lef" for name in lef_names]
 lefdef.macro_resolution_mode = 1
+routed = os.environ.get("ROUTED", "0") == "1"
 lefdef.produce_special_routing = False
-lefdef.produce_routing = False
+lefdef.produce_routing = routed
 lefdef.produce_lef_pins = False
 lefdef.produce_cell_outlines = True
 lefdef.cell_outline_layer = "OUTLINE"
@@ -24,7 +25,13 @@ layout = view.active_cellview().layout()
 
 # CELLS, MACROS AND PINS
 view.clear_layers()
-for name, colour, dither in [("OUTLINE", 0x3070b0, 1), ("M4.OBS", 0x909090, 0), ("M4.PIN", 0xe02020, 0), ("M5.PIN", 0xe02020, 0)]:
+layers = [("OUTLINE", 0x3070b0, 1), ("M4.OBS", 0x909090, 0), ("M4.PIN", 0xe02020, 0), ("M5.PIN", 0xe02020, 0)]
+
+# SIGNAL WIRES
+# On the routed layout the upper layers are drawn over the cells, M6 and M7 darkest.
+if routed:
+    layers += [("M4", 0xa0c0e0, 1), ("M5", 0x80b080, 1), ("M6", 0xd08030, 1), ("M7", 0x802080, 0)]
+for name, colour, dither in layers:
     index = layout.find_layer(pya.LayerInfo.from_string(name))
     if index is None:
         continue

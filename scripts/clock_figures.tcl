@@ -58,20 +58,13 @@ if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
 }
 
 # CONSTRAINTS
+# In shift the SDC opens the scan leg's gate for the timer, so that the core tree is clocked.
 set ::clock_tree_built 1
+set ::scan_leg_open 1
 if {[catch {read_sdc $root/constraints/$mode.sdc} message]} {
   stop "cannot read constraints/$mode.sdc: $message"
 }
 
-# In shift, test_mode holds the scan leg's gate enable at 1, and the timer then passes no
-# rising edge through the gate. test_mode is freed here, and the pins that it sets in the
-# clock muxes are held as test_mode at 1 holds them, all but that enable.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports test_mode]
-  set_case_analysis 0 [get_pins {u_clock_mux/u_gate_a/u_cell/ENA u_clock_mux/u_gate_b/u_cell/ENA}]
-  set_case_analysis 0 [get_pins {u_dec_clock_mux/u_select/A2 u_reg_clock_mux/u_select/A2}]
-  set_case_analysis 1 [get_pins {u_dec_clock_mux/u_select/B2 u_reg_clock_mux/u_select/B2}]
-}
 
 # PARASITICS
 # Without SPEF the routed layout is extracted here. The placement estimate serves only a
