@@ -137,7 +137,7 @@ scan-flush: $(BUILD)/6_final.odb
 	python3 tests/scan_flush/run.py --netlist $(BUILD)/6_final.v --work build/scan_flush
 
 figures: $(BUILD)/6_final.odb
-	DB=$(BUILD_DIR)/6_final.odb SPEF=$(BUILD_DIR)/5_route.spef LOG_DIR=build/figures python3 scripts/figures.py
+	DB=$(BUILD_DIR)/6_final.odb SPEF=$(BUILD_DIR)/5_3_eco_shift.spef LOG_DIR=build/figures python3 scripts/figures.py
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
@@ -168,11 +168,15 @@ $(eval $(call hash,route,$(BUILD)/5_1_grt.odb flow/route.tcl flow/corners.tcl fl
 $(BUILD)/5_route.odb: $(BUILD)/route.hash
 	$(call run,route)
 
-$(eval $(call hash,eco,$(BUILD)/5_route.odb flow/eco.tcl flow/corners.tcl flow/routing.tcl $(SDC_A)))
-$(BUILD)/5_2_eco.odb: $(BUILD)/eco.hash
-	$(call run,eco)
+# ECO on the routed database: electrical, setup and hold repair in mode A, then hold in shift.
+eco_run = MODE=$(1) SDC_FILE=$(abspath constraints/$(1).sdc) ECO_IN=$(BUILD_DIR)/$(2).odb SPEF_IN=$(BUILD_DIR)/$(2).spef \
+  ECO_OUT=$(BUILD_DIR)/$(3).odb SPEF_OUT=$(BUILD_DIR)/$(3).spef $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/$(3).log
+$(eval $(call hash,eco,$(BUILD)/5_route.odb flow/eco.tcl flow/corners.tcl flow/routing.tcl constraints/mode_a.sdc constraints/shift.sdc))
+$(BUILD)/5_3_eco_shift.odb: $(BUILD)/eco.hash
+	$(call eco_run,mode_a,5_route,5_2_eco)
+	$(call eco_run,shift,5_2_eco,5_3_eco_shift)
 
-$(eval $(call hash,final,$(BUILD)/5_2_eco.odb flow/final.tcl))
+$(eval $(call hash,final,$(BUILD)/5_3_eco_shift.odb flow/final.tcl))
 $(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(BUILD)/final.hash
 	$(call run,final)
 
@@ -180,7 +184,7 @@ cts: $(BUILD)/4_cts.odb
 hold: $(BUILD)/4_3_hold_shift.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
-eco: $(BUILD)/5_2_eco.odb
+eco: $(BUILD)/5_3_eco_shift.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
 # HAND-OFF VIEWS

@@ -1,16 +1,18 @@
-read_db $::env(BUILD_DIR)/5_route.odb
+read_db $::env(ECO_IN)
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC_MODE_A)
+set ::scan_leg_open 1
+read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/routing.tcl
 set block [ord::get_db_block]
+set mode $::env(MODE)
 
 # ROUTED PARASITICS
-# The route stage's extraction is read, since extracting here would drop the router's patches
-# from the database ahead of writing it.
-read_spef -corner slow $::env(BUILD_DIR)/5_route.spef
-read_spef -corner fast $::env(BUILD_DIR)/5_route.spef
-puts "mode_a routed, before the ECO"
+# The previous stage's extraction is read, since extracting here would drop the router's
+# patches from the database ahead of writing it.
+read_spef -corner slow $::env(SPEF_IN)
+read_spef -corner fast $::env(SPEF_IN)
+puts "$mode routed, before the ECO"
 report_worst_slack -max
 report_tns
 report_worst_slack -min
@@ -22,17 +24,40 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-
-# REPAIR
-# test_mode and scan_en are held by case analysis, which keeps repair_design off their nets,
-# so they are freed for it. They reach the reset synchronizers and the decoder clock mux
-# across the block, and left alone their slew was 393 ps against 320.
 global_route -start_incremental
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 2
+
+if {$mode eq "mode_a"} {
+  # CLOCK PORT BUFFERS
+  # The clock ports drive the mux's gates directly, and buffer_ports leaves clock inputs
+  # alone, so each gets an SLVT buffer of its own under its pin.
+  set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+  foreach port {clk_a clk_b scan_clk} {
+    set bterm [$block findBTerm $port]
+    set port_net [$bterm getNet]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set buffer [odb::dbInst_create $block $buffer_master ${port}_buffer]
+    set net [odb::dbNet_create $block ${port}_buffered]
+    $net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - round(3.0 * [$block getDbUnitsPerMicron])}]
+    $buffer setPlacementStatus PLACED
+  }
+
+  # ELECTRICAL REPAIR
+  # test_mode and scan_en are held by case analysis, which keeps repair_design off their nets,
+  # so they are freed for it. They reach the reset synchronizers and the decoder clock mux
+  # across the block.
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+}
+repair_timing -hold -hold_margin 3
 detailed_placement
 check_placement
 
@@ -60,20 +85,20 @@ global_route -end_incremental -verbose
 global_connect
 
 # DETAILED ROUTE
-set drc_report $::env(BUILD_DIR)/reports/5_2_eco_drc.rpt
+set drc_report $::env(BUILD_DIR)/reports/[file rootname [file tail $::env(ECO_OUT)]]_drc.rpt
 detailed_route \
   -output_drc $drc_report \
   -drc_report_iter_step 5 \
   -droute_end_iter 24 \
   -verbose 1
-write_db $::env(BUILD_DIR)/5_2_eco.odb
+write_db $::env(ECO_OUT)
 
 # REPORTS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/5_2_eco.spef
-read_spef -corner slow $::env(BUILD_DIR)/5_2_eco.spef
-read_spef -corner fast $::env(BUILD_DIR)/5_2_eco.spef
-puts "mode_a routed, after the ECO"
+write_spef $::env(SPEF_OUT)
+read_spef -corner slow $::env(SPEF_OUT)
+read_spef -corner fast $::env(SPEF_OUT)
+puts "$mode routed, after the ECO"
 report_worst_slack -max
 report_tns
 report_worst_slack -min
