@@ -4,9 +4,10 @@ Goyang-CWR design review
 The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it. Each row below is a fault shown with a worked
 case, and each fix is part of the design as built. Rows R1 to R12 come from
-that review. Rows S1 to S6 come from a second reading of the fixed plan. Where
-a row names a bench run, the run checks the case against the reference model
-or the port rules of the interface specification.
+that review. Rows S1 to S6 come from a second reading of the fixed plan, and
+S7 from the first gate-level runs. Where a row names a bench run, the run
+checks the case against the reference model or the port rules of the
+interface specification.
 
 First review
 ------------
@@ -206,6 +207,17 @@ Second reading
        hand-off LEF and listed in the integration notes.
      - power grid stage (30 obstructions of 59 tracks, 1,770 of 5,267 M7
        tracks); the floorplan check fails a database without them
+   * - S7
+     - At power-on the core clock is stopped while ``clk_rst_n`` is low, so
+       the core reset cannot act, and ``eq_ready`` and ``map_ready`` come
+       from core flops at their random start values. The gate-level bench
+       saw beats and map pages taken before any reset, from one random start
+       in three.
+     - serious
+     - ``clk_rst_n`` sets both stages of the core reset synchronizer
+       asynchronously, so the core is in reset from power-on. The release
+       stays on the core clock.
+     - gate-level runs from random starts (sign-off ``gatesim``)
 
 Checked and found to hold
 -------------------------

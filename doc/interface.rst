@@ -606,9 +606,10 @@ same edge. Every clock must run while a reset is low.
      - effect
    * - ``clk_rst_n``
      - 40 ns
-     - Stops the core clock. When it rises the selected leg starts after two
-       of its own cycles. ``core_rst_n`` must be low while ``clk_rst_n`` is
-       low and for at least 40 ns after it rises.
+     - Stops the core clock and puts the core in reset at once, so
+       ``eq_ready`` and ``map_ready`` are low from power-on. When it rises the
+       selected leg starts after two of its own cycles. ``core_rst_n`` must be
+       low while ``clk_rst_n`` is low and for at least 40 ns after it rises.
    * - ``core_rst_n``
      - 40 ns
      - Clears ingest, the pages, the contexts, the frame store's slot ring,

@@ -447,8 +447,9 @@ core, ``reg_ack``, ``dec_valid``), and the output changes on the same edge
 as the logic behind it. A ready or valid therefore moves only just after a
 clock edge, within its port budget, and never inside the far side's setup
 window. No transfer is taken by logic in reset, and none is cut halfway. The
-only asynchronous reset is ``clk_rst_n`` on the clock mux's select flops. In
-test mode the synchronizers are bypassed from the ports.
+only asynchronous reset is ``clk_rst_n``, which clears the clock mux's select
+flops and sets both stages of the core reset synchronizer. In test mode the
+synchronizers are bypassed from the ports.
 
 .. list-table::
    :header-rows: 1
@@ -481,11 +482,12 @@ test mode the synchronizers are bypassed from the ports.
        block again, while stored frames still drain. A ``PROF_HI`` write cut
        by the reset is applied whole or not at all.
    * - ``clk_rst_n``
-     - the select flops (asynchronously)
+     - the select flops (asynchronously), and sets the core reset
+       synchronizer
      - none
-     - The core clock stops and the core holds its state until the clock
-       restarts and the core reset acts. ``dec_clk`` and ``reg_clk`` logic
-       keeps running.
+     - The core clock stops, and the core is held in reset until the clock
+       restarts and ``core_rst_n`` has been released through the
+       synchronizer. ``dec_clk`` and ``reg_clk`` logic keeps running.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -507,7 +509,12 @@ the core and once into ``dec_clk``, about 11 ns in mode B. The register port
 abandons a transfer when it sees the core in reset, and the core ignores a
 request that was already up when its reset ended.
 
-The core reset synchronizer needs the core clock. For this reason
+The core reset synchronizer needs the core clock to release the reset. At
+power-on the core flops start from any value while the core clock is still
+stopped, and a ready built from them could accept a beat before any reset had
+acted (the gate-level bench from random starts showed this). Both stages of
+the core synchronizer are therefore set asynchronously by ``clk_rst_n``, so
+``eq_ready`` and ``map_ready`` are low from power-on. For the release
 ``core_rst_n`` must be low while ``clk_rst_n`` is low and for at least 40 ns
 after it rises. The selected leg starts within 2.7 ns, and the core then sees
 a reset of nearly full length. The register domain and the FIFO's read side

@@ -144,9 +144,10 @@ module cwr
   );
 
   // RESETS
-  cwr_reset_sync u_core_reset (
+  cwr_reset_sync #(.POWER_ON(1'b1)) u_core_reset (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .power_on_n(clk_rst_n),
     .test_mode(test_mode),
     .reset(core_reset)
   );
@@ -154,6 +155,7 @@ module cwr
   cwr_reset_sync u_dec_reset (
     .clk(dec_clock),
     .rst_n(dec_rst_n),
+    .power_on_n(1'b1),
     .test_mode(test_mode),
     .reset(dec_reset)
   );
@@ -161,6 +163,7 @@ module cwr
   cwr_reset_sync u_reg_reset (
     .clk(reg_clock),
     .rst_n(reg_rst_n),
+    .power_on_n(1'b1),
     .test_mode(test_mode),
     .reset(reg_reset)
   );

@@ -124,6 +124,7 @@ module cwr_out_fifo (
   cwr_reset_sync u_core_reset_view (
     .clk(dec_clk),
     .rst_n(core_rst_n),
+    .power_on_n(1'b1),
     .test_mode(test_mode),
     .reset(core_held)
   );

@@ -123,6 +123,7 @@ module cwr_regs
   cwr_reset_sync u_core_reset_view (
     .clk(reg_clk),
     .rst_n(core_rst_n),
+    .power_on_n(1'b1),
     .test_mode(test_mode),
     .reset(core_held)
   );
@@ -130,6 +131,7 @@ module cwr_regs
   cwr_reset_sync u_register_reset_view (
     .clk(core_clk),
     .rst_n(reg_rst_n),
+    .power_on_n(1'b1),
     .test_mode(test_mode),
     .reset(register_held)
   );

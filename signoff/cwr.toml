@@ -47,7 +47,7 @@ reason = "reset ports, each taken through a two-flop synchronizer in every domai
 [[crossing]]
 scheme = "reset"
 from = ["clk_rst_n"]
-reason = "power-on reset of the clock mux, which clears the select flops of both legs asynchronously"
+reason = "power-on reset, which clears the clock mux's select flops and sets the core reset synchronizer asynchronously, and is released with core_rst_n still low"
 
 # Each leg's enable is taken through two flops on the leg's own clock, but the
 # other leg's feedback enters both stages, so that a leg never starts while the

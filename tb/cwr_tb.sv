@@ -344,8 +344,9 @@ module cwr_tb;
     return frame_dropped(f) || frame_length(f, 0) == 0;
   endfunction
 
+  // Rounded explicitly: a cast could land one picosecond low on an even edge time.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    return $rtoi($realtime * 1000.0 + 0.5);
   endfunction
 
   function automatic int cycles_of(input realtime span);

@@ -26,9 +26,12 @@ route reach 9 detailed-route markers; the GDS and the whole sign-off run are
 still open, and every open item stands in
 `signoff/pending` with its figure.
 
-RTL freeze is declared at commit 0defa76, the last change to `rtl/`. From
-there coverage runs in CI (`make function`), and a later RTL change needs a
-reason from a report, a review or a failing test.
+RTL freeze is declared at commit 0defa76. From there coverage runs in CI
+(`make function`), and a later RTL change needs a reason from a report, a
+review or a failing test. One change has followed: the gate-level runs of the
+first sign-off failed from random starts because the core's readies came from
+unreset flops while the core clock was still stopped at power-on, so
+`clk_rst_n` now sets the core reset synchronizer (design review S7).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
