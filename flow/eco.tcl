@@ -25,6 +25,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
+set edited {}
 
 if {$mode eq "mode_a"} {
   # CLOCK PORT BUFFERS
@@ -34,6 +35,7 @@ if {$mode eq "mode_a"} {
   foreach port {clk_a clk_b scan_clk} {
     set bterm [$block findBTerm $port]
     set port_net [$bterm getNet]
+    lappend edited $port_net
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set buffer [odb::dbInst_create $block $buffer_master ${port}_buffer]
     set net [odb::dbNet_create $block ${port}_buffered]
@@ -46,6 +48,53 @@ if {$mode eq "mode_a"} {
     [$buffer findITerm Y] connect $net
     $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - round(3.0 * [$block getDbUnitsPerMicron])}]
     $buffer setPlacementStatus PLACED
+  }
+
+  # DISTANT CLOCK SINKS
+  # The decoder tree hung the reset synchronizers in the north-east corner on a leaf 95 um
+  # south of them, and their clock pins saw 77 ps of slew at TT against 60. Flops more
+  # than 60 um from their leaf buffer move to a buffer of their own at their centre,
+  # driven from that leaf buffer's input.
+  set dbu [$block getDbUnitsPerMicron]
+  set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  set groups [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+      lassign [$inst getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > 60 * $dbu} {
+        dict lappend groups [$net getName] $iterm
+      }
+    }
+  }
+  dict for {leaf_name iterms} $groups {
+    set leaf [$block findNet $leaf_name]
+    lappend edited $leaf
+    set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $leaf_master ${leaf_name}_far_buffer]
+    set net [odb::dbNet_create $block ${leaf_name}_far]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    puts "[llength $iterms] distant sinks of $leaf_name on a buffer of their own"
   }
 
   # ELECTRICAL REPAIR
@@ -62,8 +111,12 @@ detailed_placement
 check_placement
 
 # WIRES OF CHANGED NETS
-# Every net on a new, moved or resized cell loses its wires and is routed again.
+# Every net on a new, moved or resized cell, and every net that lost a pin above, loses its
+# wires and is routed again.
 set changed {}
+foreach net $edited {
+  dict set changed [$net getName] $net
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
