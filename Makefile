@@ -131,13 +131,13 @@ four-state:
 
 # OWN CHECKS OF THE FINAL LAYOUT
 # Scan flush through every chain of the final netlist, and the clock, utilization and SLVT
-# figures at each corner and mode, on the routed extraction.
+# figures at each corner and mode, each session extracting the final layout itself.
 .PHONY: scan-flush figures
 scan-flush: $(BUILD)/6_final.odb
 	python3 tests/scan_flush/run.py --netlist $(BUILD)/6_final.v --work build/scan_flush
 
 figures: $(BUILD)/6_final.odb
-	DB=$(BUILD_DIR)/6_final.odb SPEF=$(BUILD_DIR)/5_3_eco_shift.spef LOG_DIR=build/figures python3 scripts/figures.py
+	DB=$(BUILD_DIR)/6_final.odb LOG_DIR=build/figures python3 scripts/figures.py
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

@@ -37,6 +37,25 @@ SRAMs' typical-only views and is an estimate until sign-off.
      - 0
      - 9 (M4 spacing)
      - not measured
+   * - `first sign-off <first_signoff.rst>`_
+     - 966a1c6
+     - GDS from the route without ECO, full sign-off
+     - +31 (all modes and corners met)
+     - 0
+     - -21.5 at FF (shift), -16.3 (mode_a)
+     - 0
+     - 0 markers; drc pass
+     - 8,147
+   * - `final layout <final_layout.rst>`_
+     - 2ab5d48
+     - GDS after two ECO rounds, RTL of bb776fb
+     - +52.6 (mode_a SS)
+     - 0
+     - -1.9 at FF (two shift outputs)
+     - 0
+     - 0 markers
+     - not read yet
 
 Records: `first synthesis <first_synthesis.rst>`_, `first placement
-<first_placement.rst>`_, `mutants <mutants.rst>`_, `first route <first_route.rst>`_.
+<first_placement.rst>`_, `mutants <mutants.rst>`_, `first route <first_route.rst>`_,
+`first sign-off <first_signoff.rst>`_, `final layout <final_layout.rst>`_.

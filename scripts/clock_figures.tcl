@@ -77,8 +77,15 @@ if {$placement} {
   set source [file tail $::env(SPEF)]
   set status [catch {read_spef $::env(SPEF)} message]
 } else {
+  # The extraction reaches the timer only through a SPEF, which is written beside the log.
   set source "extraction"
-  set status [catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]
+  set spef [file join [expr {[info exists ::env(LOG_DIR)] ? $::env(LOG_DIR) : "."}] extracted_[pid].spef]
+  set status [catch {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+  } message]
 }
 if {$status} {
   stop "no parasitics from the $source: $message"

@@ -12,7 +12,7 @@ third mode.
 
 ![Routed layout](doc/routed.png)
 
-The routed layout (commit COMMIT_FINAL): the store field of eighteen banks
+The routed layout (commit 2ab5d48): the store field of eighteen banks
 flush with the south edge in two rows 0.48 um apart, map pages in the
 north-west corner, profile table and grant contexts in the north-east corner,
 the output FIFO's register files on the east edge. M6 (orange) carries the
@@ -22,9 +22,11 @@ empty.
 ## Status
 
 The design is **not signed off**. The flow runs from the RTL to a routed,
-filled database and GDS with no detailed-route marker, and `signoff run` has
-run in full on it, in modes mode_a, mode_b and shift at the slow, typical and
-fast corners. Every miss stands in `signoff/pending` with its figure.
+filled database and GDS with no detailed-route marker. `signoff run` has run
+in full on the first route, and on the final layout in modes mode_a, mode_b
+and shift at the slow, typical and fast corners, where its last checks were
+still running at this commit. Every miss stands in `signoff/pending` with its
+figure.
 
 RTL freeze is declared at commit 0defa76. From there coverage runs in CI
 (`make function`), and a later RTL change needs a reason from a report, a
@@ -34,12 +36,53 @@ core's readies came from unreset flops while the core clock was still stopped
 at power-on, so `clk_rst_n` now sets the core reset synchronizer (design
 review S7).
 
-FIGURES_TABLE
+Figures of the final layout come from one run of `make final` with the flow
+of commit 2ab5d48 and the RTL of commit bb776fb, checked by `signoff run` and
+by the own checks of the commit that adds this table.
+
+| target | limit | measured | from |
+|---|---|---|---|
+| setup, mode_a, worst at SS / TT / FF | 0 | +52.6 / +164.4 / +204.0 ps | `signoff run` |
+| setup, mode_b, worst at SS / TT / FF | 0 | +118.3 / +206.5 / +256.8 ps | `signoff run` |
+| hold, mode_a and mode_b, worst at SS / TT / FF | 0 | +15.7 / +10.0 / +2.9 ps | `signoff run` |
+| hold, shift, worst at SS / TT / FF | 0 | +21.4 / +10.0 / +3.0 ps | `signoff run` |
+| output hold, shift, at FF | 0 | -1.9 ps on 2 of 173 outputs | `signoff run` |
+| clock insertion from clk_a / clk_b, SS | 350 ps | 304.3 / 306.1 ps | `make figures` |
+| clock skew, core / decoder / register tree, SS | 80 ps | 66.2 / 21.9 / 11.2 ps | `make figures` |
+| clock skew, core tree, FF | 80 ps | 69.2 ps | `make figures` |
+| SLVT share of standard cells | 35% | 20.9% | `make figures` |
+| utilization (cells and macros, no fillers) | 48% at the floorplan | 50.1% | `make figures` |
+| static IR drop, VDD | 3% | 3.15% | `signoff run` |
+| detailed-route markers | 0 | 0 | `make route` |
+| DRC, LVS, antenna, grid, placement, macros | pass | pass (the kit has no antenna rules or LVS deck) | `signoff run` |
+| gate-level bench, synthesized and final netlists | 12 of 12 from four starts | 24 of 24 | `signoff run` |
+| equivalence, RTL to netlist to layout | pass | pass | `signoff run` |
+| bench latency, last input beat to first cell beat | 16 core cycles | 12 | `make function` |
+| drain of a full frame in mode B | 4,180 cycles | 4,046 | `make function` |
+| mutants caught, all modules / control logic | 85% / 70% | 93% / 95% | `make function` |
+| line and branch coverage | 90% | 98.7% and 96.7% | `make function` |
+| cells at synthesis | about 50,000 | 57,104 (first synthesis) | `make synth` |
+| scan flush, 8 chains through the final netlist | pass | pass | `make scan-flush` |
+| clock switch: shortest pulse at the mux output | 444.44 ps | 444.44 ps, no cell lost or repeated | `make clock-switch` |
+| four-state start: control outputs known after reset | all | all | `make four-state` |
+
+Die 337.122 x 226.800 um, core 328.482 x 218.160 um. The sign-off run's
+checks of routing, clocks and the constraints had not ended when these
+figures were committed; the first full run on the route before the ECO passed
+them except for four clock pins that the ECO has since rebuffered
+(`runs/first_signoff.rst`).
 
 Timing figures rest on the SRAMs' typical-only views and are estimates, as
 are power and IR drop, which take the macros' power from the specification.
 
-OPEN_CLOSED
+Closed: the specification and the reference model, the RTL and its bench,
+constraints for the three modes, the flow from synthesis to GDS with its
+ECO stage, setup in every mode and corner, hold everywhere but two shift
+outputs, the clock targets, the reserved M7 bands, the gate-level runs, scan
+and the own checks. Open: the VDD drop (3.15% against 3%), 1.9 ps of output
+hold at two shift outputs, the clock mux's reset crossing (by design, listed),
+the hand-off views (`make handoff` has not been run), and a sign-off run with
+`--record`. `runs/` holds the run table and the records.
 
 ## Tools
 ## Tools
