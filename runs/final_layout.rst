@@ -51,19 +51,19 @@ Flow
 Sign-off
 --------
 
-``signoff run --record`` on the final layout (``build/signoff/cwr``, 12 jobs).
-At the time of this record the following had ended:
+``signoff run --record`` on the final layout (``build/signoff/cwr``, 12 jobs,
+34 minutes), which wrote ``runs/signoff.csv``:
 
 * pass: lock, size, structure, design, bench, equiv, coverage, placement,
-  mutants, lvs, rtl, grid, drc, power, parasitics, corners, macros,
-  electrical (its only failure is the stale pending row), gatesim (24 of 24
-  runs from four starts on both netlists; its only failure is the stale
-  pending row), antenna (no rules in the kit).
+  mutants, lvs, rtl, grid, drc, power (192.8 mW), parasitics, corners,
+  macros, routing, sdc, constrained, exceptions, goals; electrical, clocks and
+  gatesim (24 of 24 runs from four starts on both netlists) fail only on
+  pending rows that this run made stale, since removed; antenna has no rules
+  in the kit.
 * slack: 59 of 60 items pass. Output hold in shift at FF misses by 1.9 ps on
   two outputs (``u_regs/port_rdata[31]`` to ``scan_out[7]``).
 * ir: VDD 3.1526% (limit 3%), 22.1 mV at the east FIFO register file.
 * crossings: the clock mux's select flops fail the reset scheme, by design.
-* clocks, routing, sdc, constrained, exceptions and record had not ended.
 
 Worst slack read from the sign-off timing tables (ps):
 

@@ -22,11 +22,12 @@ empty.
 ## Status
 
 The design is **not signed off**. The flow runs from the RTL to a routed,
-filled database and GDS with no detailed-route marker. `signoff run` has run
-in full on the first route, and on the final layout in modes mode_a, mode_b
-and shift at the slow, typical and fast corners, where its last checks were
-still running at this commit. Every miss stands in `signoff/pending` with its
-figure.
+filled database and GDS with no detailed-route marker, and `signoff run` has
+run in full on it (with `--record`, which wrote `runs/signoff.csv`), in modes
+mode_a, mode_b and shift at the slow, typical and fast corners. Three misses
+remain, each in `signoff/pending` with its figure: the VDD drop (3.15% against
+3%), 1.9 ps of output hold at two shift outputs at FF, and the clock mux's
+reset crossing, which fails the reset scheme by design.
 
 RTL freeze is declared at commit 0defa76. From there coverage runs in CI
 (`make function`), and a later RTL change needs a reason from a report, a
@@ -66,11 +67,9 @@ by the own checks of the commit that adds this table.
 | clock switch: shortest pulse at the mux output | 444.44 ps | 444.44 ps, no cell lost or repeated | `make clock-switch` |
 | four-state start: control outputs known after reset | all | all | `make four-state` |
 
-Die 337.122 x 226.800 um, core 328.482 x 218.160 um. The sign-off run's
-checks of routing, clocks and the constraints had not ended when these
-figures were committed; the first full run on the route before the ECO passed
-them except for four clock pins that the ECO has since rebuffered
-(`runs/first_signoff.rst`).
+Die 337.122 x 226.800 um, core 328.482 x 218.160 um. Routing, clocks
+(clock-pin slew and port skew), sdc, constrained and exceptions pass as well;
+sign-off power is 192.8 mW (an estimate, from the macros' stated power).
 
 Timing figures rest on the SRAMs' typical-only views and are estimates, as
 are power and IR drop, which take the macros' power from the specification.
@@ -81,8 +80,8 @@ ECO stage, setup in every mode and corner, hold everywhere but two shift
 outputs, the clock targets, the reserved M7 bands, the gate-level runs, scan
 and the own checks. Open: the VDD drop (3.15% against 3%), 1.9 ps of output
 hold at two shift outputs, the clock mux's reset crossing (by design, listed),
-the hand-off views (`make handoff` has not been run), and a sign-off run with
-`--record`. `runs/` holds the run table and the records.
+and the hand-off views (`make handoff` has not been run). `runs/` holds the
+run table and the records.
 
 ## Tools
 ## Tools
