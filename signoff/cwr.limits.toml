@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                       # ceiling, twice the planned 50,000
+cells = 100000                       # size setting: twice the estimate of about 50,000 cells; synthesis may reach 1.5 times it
 
 [limits]
 ir_drop_pct = 3                      # per rail
@@ -119,3 +119,8 @@ max = 16
 [[goal]]
 figure = "bench_frame_drain_cycles"
 max = 4180
+
+# The outline at 48% starting utilization: core 328.482 x 218.160 um in a 4.32 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 76500
