@@ -4,6 +4,7 @@
     "rtl/cwr_pkg.sv",
     "rtl/cwr_sync.sv",
     "rtl/cwr_reset_sync.sv",
+    "rtl/cwr_reset_release.sv",
     "rtl/cwr_clock_gate.sv",
     "rtl/cwr_test_clock_mux.sv",
     "rtl/cwr_clock_mux.sv",

@@ -113,7 +113,7 @@ set_false_path -hold -from [get_ports dec_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 10000
 set_false_path -hold -from [get_ports reg_rst_n]
 
-# clk_sel enters the select synchronizers of both legs, and clk_rst_n clears them asynchronously. Both are
+# clk_sel enters the select synchronizers of both legs, and clk_rst_n clears their reset synchronizers. Both are
 # bounded by the clk_a period, the shorter leg, without a hold or removal check.
 set_max_delay -ignore_clock_latency -from [get_ports {clk_sel clk_rst_n}] 888.88
 set_false_path -hold -from [get_ports {clk_sel clk_rst_n}]

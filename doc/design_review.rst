@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it. Each row below is a fault shown with a worked
 case, and each fix is part of the design as built. Rows R1 to R12 come from
 that review. Rows S1 to S6 come from a second reading of the fixed plan, and
-S7 from the first gate-level runs. Where a row names a bench run, the run
+S7 from the first gate-level runs, and S8 from the first sign-off's crossing
+check. Where a row names a bench run, the run
 checks the case against the reference model or the port rules of the
 interface specification.
 
@@ -153,7 +154,8 @@ Second reading
      - Both edges of every reset are synchronous, through a two-flop
        synchronizer per domain, and each ready or valid is gated by that
        synchronized reset on the same edge as the logic behind it. Only the
-       clock mux's select flops keep an asynchronous reset.
+       clock mux (``clk_rst_n``, S8) and the core reset synchronizer's set
+       at power-on (S7) act asynchronously.
      - reset_random, reset_sweep, and the port rules checked in every run
    * - S2
      - After a decoder reset in the middle of a minislot, the FIFO restarts
@@ -218,6 +220,22 @@ Second reading
        asynchronously, so the core is in reset from power-on. The release
        stays on the core clock.
      - gate-level runs from random starts (sign-off ``gatesim``)
+   * - S8
+     - ``clk_rst_n`` cleared the four select flops of the clock mux directly,
+       and the first stage of each leg also feeds the other leg, so the first
+       sign-off's crossing check found the reset's release taken by flops
+       that are not a synchronizer chain. Since every select flop is 0 at a
+       release, a metastable first stage feeds only paths masked by zeros,
+       and no failure at the core clock was shown. The structure is changed
+       so that the release follows the reset scheme that the check proves.
+     - minor
+     - Each leg has a two-flop reset synchronizer on its own select clock,
+       cleared by ``clk_rst_n``, and the synchronizer's output clears that
+       leg's select flops. The raw reset reaches only the two chains, both
+       legs are off from the first instant of the reset, and on release the
+       selected leg starts on the fifth rising edge of its clock.
+     - sign-off ``crossings``; clock switch simulation (power-on and mux
+       resets at random phase, first output edge on the fifth rising edge)
 
 Checked and found to hold
 -------------------------

@@ -106,8 +106,8 @@ All four resets are active low and asynchronous at the pins, and each must be
 held low for at least 40 ns with its clocks running. At power-on:
 
 #. Assert all four resets with the clocks running.
-#. Release ``clk_rst_n``. The selected leg of the mux starts after two of its
-   cycles.
+#. Release ``clk_rst_n``. The selected leg of the mux starts on the fifth or
+   sixth rising edge of its clock.
 #. Release ``core_rst_n`` at least 40 ns after ``clk_rst_n``. ``dec_rst_n``
    and ``reg_rst_n`` may be released at any time after their 40 ns.
 

@@ -592,8 +592,8 @@ core leaves reset it takes a full copy of the configuration before it raises
 Resets
 ------
 
-Each reset port is active low. Its assertion and its release both act on the
-rising edge of the domain's clock, through a two-flop synchronizer, so every
+Each reset port but ``clk_rst_n`` is active low, and its assertion and its
+release both act on the rising edge of the domain's clock, through a two-flop synchronizer, so every
 flip-flop behind it and the ready or valid output that it gates change on the
 same edge. Every clock must run while a reset is low.
 
@@ -608,7 +608,7 @@ same edge. Every clock must run while a reset is low.
      - 40 ns
      - Stops the core clock and puts the core in reset at once, so
        ``eq_ready`` and ``map_ready`` are low from power-on. When it rises the
-       selected leg starts after two of its own cycles. ``core_rst_n`` must be
+       selected leg starts on the fifth or sixth rising edge of its own clock. ``core_rst_n`` must be
        low while ``clk_rst_n`` is low and for at least 40 ns after it rises.
    * - ``core_rst_n``
      - 40 ns
@@ -657,6 +657,6 @@ is shorter than half a ``clk_a`` period. Traffic should be paused while
 ``clk_sel`` moves, because port timing follows the selected clock.
 
 In scan mode (``test_mode`` 1) every flip-flop runs on ``scan_clk``, the
-resets are taken straight from their ports, and ``clk_sel``, ``core_rst_n``,
+domain resets are taken straight from their ports, and ``clk_sel``, ``core_rst_n``,
 ``dec_rst_n``, ``reg_rst_n`` and ``clk_rst_n`` must be held at 1. A core reset
 is required after ``test_mode`` falls.

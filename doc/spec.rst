@@ -61,7 +61,7 @@ Units and pipeline
 Each unit is one module in a file of the same name. SRAMs, clock gates and
 synchronizers sit behind wrappers (``cwr_sram_store``, ``cwr_sram_map``,
 ``cwr_sram_profile``, ``cwr_regfile``, ``cwr_clock_gate``, ``cwr_sync``,
-``cwr_reset_sync``), and kit cells appear only inside the clock wrappers.
+``cwr_reset_sync``, ``cwr_reset_release``), and kit cells appear only inside the clock wrappers.
 
 .. list-table::
    :header-rows: 1
@@ -405,9 +405,12 @@ port to the core tree.
   and each pulse at the output is a whole high phase of one source. With
   50% duty sources the shortest is half a ``clk_a`` period.
 * ``test_mode`` enables the scan leg and forces the other two off.
-* The select flops are the only flip-flops with an asynchronous reset
-  (``clk_rst_n``). The reset holds both legs off, and on release the selected
-  leg starts after two cycles of its clock.
+* ``clk_rst_n`` clears a two-flop reset synchronizer on each leg's select
+  clock, and each synchronizer clears its leg's select flops at once, so both
+  legs are off from the first instant of the reset. On release the selected
+  leg starts on the fifth rising edge of its clock, after two in the
+  synchronizer and two in the select flops (the sixth if the synchronizer's
+  first stage misses its recovery time). The raw reset thus reaches only synchronizer chains.
 * The select flops are clocked through small separate test muxes, off
   the main clock path. In shift they run on ``scan_clk`` like the rest of the
   design.
@@ -447,9 +450,11 @@ core, ``reg_ack``, ``dec_valid``), and the output changes on the same edge
 as the logic behind it. A ready or valid therefore moves only just after a
 clock edge, within its port budget, and never inside the far side's setup
 window. No transfer is taken by logic in reset, and none is cut halfway. The
-only asynchronous reset is ``clk_rst_n``, which clears the clock mux's select
-flops and sets both stages of the core reset synchronizer. In test mode the
-synchronizers are bypassed from the ports.
+only asynchronous reset is ``clk_rst_n``, which clears the clock mux's two leg
+reset synchronizers (and through them the select flops) and sets both stages
+of the core reset synchronizer. In test mode the
+domain reset synchronizers are bypassed from the ports. The mux's leg reset
+synchronizers are not, since the legs are off in test mode.
 
 .. list-table::
    :header-rows: 1
@@ -482,8 +487,8 @@ synchronizers are bypassed from the ports.
        block again, while stored frames still drain. A ``PROF_HI`` write cut
        by the reset is applied whole or not at all.
    * - ``clk_rst_n``
-     - the select flops (asynchronously), and sets the core reset
-       synchronizer
+     - the leg reset synchronizers of the clock mux and through them the
+       select flops (asynchronously), and sets the core reset synchronizer
      - none
      - The core clock stops, and the core is held in reset until the clock
        restarts and ``core_rst_n`` has been released through the
@@ -516,8 +521,9 @@ acted (the gate-level bench from random starts showed this). Both stages of
 the core synchronizer are therefore set asynchronously by ``clk_rst_n``, so
 ``eq_ready`` and ``map_ready`` are low from power-on. For the release
 ``core_rst_n`` must be low while ``clk_rst_n`` is low and for at least 40 ns
-after it rises. The selected leg starts within 2.7 ns, and the core then sees
-a reset of nearly full length. The register domain and the FIFO's read side
+after it rises. The selected leg starts on the fifth rising edge of its clock
+(the sixth if the first synchronizer stage misses its recovery time), within
+8.0 ns in mode B, and the core then sees a reset of more than 30 ns. The register domain and the FIFO's read side
 also synchronize the ``core_rst_n`` port on their clocks, and they see the
 core reset while the core clock is still stopped. ``clk_rst_n`` is meant for
 power-on, where all four resets are asserted together and ``clk_rst_n`` is
@@ -1003,7 +1009,8 @@ both have only a ``QN`` output. The swap is one for one, and each stage of a
 chain inverts. A chain of odd length delivers its input inverted at
 ``scan_out``. No chain ends on a synchronizer's first stage, to keep the
 scan-out wire and the port load off a node that can be metastable. The clock
-mux's select flops have an asynchronous reset and are left out of the chains.
+mux's select flops and leg reset synchronizers and the core reset
+synchronizer have an asynchronous reset or set and are left out of the chains.
 The scan shift simulation flushes every chain, entering and leaving shift as
 the modes above require.
 

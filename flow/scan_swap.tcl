@@ -12,7 +12,7 @@ if {$scan_enable eq "NULL"} {
 # FLOP SWAP
 # scan_replace fails on ASAP7, so each DFFHQN is rebuilt as the SDFH of the same drive and
 # Vt under the same name. SDFH has only QN, as DFFHQN does, so the function is unchanged
-# and the chains invert. The clock mux's select flops and the core reset synchronizer are
+# and the chains invert. The clock mux's select flops and leg reset synchronizers and the core reset synchronizer are
 # set or cleared asynchronously and have no scan twin, so they stay as they are.
 set swapped 0
 set kept {}

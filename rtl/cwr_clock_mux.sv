@@ -11,6 +11,8 @@ module cwr_clock_mux (
 
   logic select_clk_a;                 // select flop clocks, scan_clk in test mode
   logic select_clk_b;
+  logic reset_a_done;
+  logic reset_b_done;
   logic leg_a_first;
   logic leg_a_on;
   logic leg_b_first;
@@ -34,13 +36,29 @@ module cwr_clock_mux (
     .clk_out(select_clk_b)
   );
 
+  // LEG RESETS
+  // clk_rst_n is the only asynchronous reset in the block, and it reaches only
+  // these two synchronizers. Each clears its leg at once, from the first
+  // instant of clk_rst_n, and releases it on the leg's own select clock.
+  cwr_reset_release u_reset_a (
+    .clk(select_clk_a),
+    .rst_n(clk_rst_n),
+    .released(reset_a_done)
+  );
+
+  cwr_reset_release u_reset_b (
+    .clk(select_clk_b),
+    .rst_n(clk_rst_n),
+    .released(reset_b_done)
+  );
+
   // SELECT FLOPS
   // A leg starts only when both stages of the other leg are seen off, at its
   // first stage and again at its second. Watching the other leg's last stage
   // alone lets both legs start when clk_sel moves back during a switch.
-  // clk_rst_n is the only asynchronous reset in the block.
-  always_ff @(posedge select_clk_a or negedge clk_rst_n) begin
-    if (!clk_rst_n) begin
+  // Each leg is cleared by its own synchronized reset.
+  always_ff @(posedge select_clk_a or negedge reset_a_done) begin
+    if (!reset_a_done) begin
       leg_a_first <= 1'b0;
       leg_a_on <= 1'b0;
     end else begin
@@ -49,8 +67,8 @@ module cwr_clock_mux (
     end
   end
 
-  always_ff @(posedge select_clk_b or negedge clk_rst_n) begin
-    if (!clk_rst_n) begin
+  always_ff @(posedge select_clk_b or negedge reset_b_done) begin
+    if (!reset_b_done) begin
       leg_b_first <= 1'b0;
       leg_b_on <= 1'b0;
     end else begin

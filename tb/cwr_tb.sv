@@ -401,8 +401,8 @@ module cwr_tb;
 
   // POWER-ON RESETS
   // The mux reset comes first, and the core reset follows it by more than the 40 ns minimum.
-  // The core clock only runs two of its cycles after clk_rst_n rises, so the core's own reset
-  // acts from then on, and core outputs are judged from a few cycles later.
+  // The core clock starts on the fifth or sixth edge of its source after clk_rst_n rises, so
+  // the core's own reset acts from then on, and core outputs are judged from a few cycles later.
   realtime judge_core_from = 1.0e12;
   initial begin
     #50.001;
@@ -411,7 +411,7 @@ module cwr_tb;
     reg_rst_n = 1'b1;
     wait (loaded);
     core_fall_time = $realtime + 3.0 * core_period;
-    judge_core_from = $realtime + 6.0 * core_period;
+    judge_core_from = $realtime + 8.0 * core_period;
     #50.0;
     core_rst_n = 1'b1;
   end

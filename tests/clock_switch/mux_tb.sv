@@ -213,7 +213,8 @@ module mux_tb;
 
   // MUX RESET
   // The select flops are cleared at once, and the pulse in progress must end whole. On release
-  // the selected leg starts on the third rising edge of its own clock.
+  // the selected leg starts on the fifth rising edge of its own clock, two edges in the leg's
+  // reset synchronizer and two in its select flops.
   task automatic pulse_mux_reset(input string stage);
     int rises_at_release;
     int start_rises;
@@ -228,7 +229,7 @@ module mux_tb;
     clk_rst_n = 1'b1;
     rises_at_release = clk_sel ? rises_b : rises_a;
     @(posedge core_clk);
-    if ((clk_sel ? rises_b : rises_a) - rises_at_release != 3)
+    if ((clk_sel ? rises_b : rises_a) - rises_at_release != 5)
       fail($sformatf("%s: first output edge on rising edge %0d of %s after the release", stage,
                      (clk_sel ? rises_b : rises_a) - rises_at_release, clk_sel ? "clk_b" : "clk_a"));
     expect_running(clk_sel, stage);

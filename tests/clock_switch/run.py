@@ -14,7 +14,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 BUILD = os.path.join(ROOT, "build", "checks", "clock_switch")
 KIT_MODELS = ("asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
               "asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v")
-MUX_FILES = ("rtl/cwr_test_clock_mux.sv", "rtl/cwr_clock_gate.sv", "rtl/cwr_clock_mux.sv")
+MUX_FILES = ("rtl/cwr_test_clock_mux.sv", "rtl/cwr_clock_gate.sv", "rtl/cwr_reset_release.sv", "rtl/cwr_clock_mux.sv")
 THREADS = 4
 K = 7
 BLOCK_RANGE = (4, 12)
