@@ -8,6 +8,7 @@ set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2, straps on M5, M6 and M7, and a ring on M6 and M7 in the core margin.
+# The M6 straps reach the ring, which feeds the east column of register files too.
 # The M7 straps take about a tenth of M7's tracks, well inside the two thirds left to the
 # block, and become the block's supply pins.
 define_pdn_grid -name core -pins M7
@@ -15,15 +16,27 @@ add_pdn_ring -grid core -layers {M6 M7} -widths 0.544 -spacings 0.32 -core_offse
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513 -extend_to_core_ring
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
+# REGISTER FILE GRID
+# A register file draws about 8 mW on 8.4 x 28 um at the east edge, where the core grid gave
+# it only two M6 straps a rail, and its M5 straps ran 8.6 um to reach them (3.15% static drop
+# on VDD). Its own grid has M5 straps at half the pitch and M6 straps every 2.7 um, joined
+# to the M7 strap pair over it.
+define_pdn_grid -name regfiles -macro -cells fakeregfile_64x64 -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.6
+add_pdn_stripe -grid regfiles -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+
 # MACRO GRID
-# Every macro has its supply on horizontal M4 rails. M5 straps cross them at a 2.7 um
+# Every other macro has its supply on horizontal M4 rails. M5 straps cross them at a 2.7 um
 # pitch and join the core's M6 straps above.
 define_pdn_grid -name macros -macro -default -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
