@@ -113,8 +113,14 @@ flow-checks: $(BUILD)/3_place.odb
 # The signoff command judges; each run gets a folder of its own because a run empties it.
 SIGNOFF = signoff run signoff/cwr.toml
 .PHONY: function early signoff
+FUNCTION_JOBS = $(THREADS)
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage,goals --out build/signoff/function -j $(THREADS)
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(FUNCTION_JOBS)
+
+# The goals take the bench's figures and the die area, which the placed database gives.
+.PHONY: goals
+goals: $(BUILD)/3_place.odb
+	$(SIGNOFF) --only bench,placement,goals -D layout=3_place --out build/signoff/goals -j $(FUNCTION_JOBS)
 
 early: $(BUILD)/3_place.odb
 	$(SIGNOFF) --early $(BUILD)/3_place.odb --out build/signoff/early -j $(THREADS)
@@ -140,8 +146,12 @@ figures: $(BUILD)/6_final.odb
 	DB=$(BUILD_DIR)/6_final.odb LOG_DIR=build/figures python3 scripts/figures.py
 
 # CONTINUOUS INTEGRATION
-.PHONY: ci
-ci: function clock-switch four-state place flow-checks early check-floorplan
+# The function checks and the two own simulations run beside synthesis and placement, and the
+# three checks of the placed database run side by side once it is there.
+.PHONY: ci ci-checks
+ci:
+	$(MAKE) --no-print-directory -j 6 --output-sync=target ci-checks FUNCTION_JOBS=6
+ci-checks: function clock-switch four-state flow-checks early check-floorplan goals
 
 # ROUTING
 .PHONY: cts hold grt route eco final
@@ -171,7 +181,7 @@ $(BUILD)/5_route.odb: $(BUILD)/route.hash
 # ECO on the routed database: electrical, setup and hold repair in mode A, then hold in shift.
 eco_run = MODE=$(1) SDC_FILE=$(abspath constraints/$(1).sdc) ECO_IN=$(BUILD_DIR)/$(2).odb SPEF_IN=$(BUILD_DIR)/$(2).spef \
   ECO_OUT=$(BUILD_DIR)/$(3).odb SPEF_OUT=$(BUILD_DIR)/$(3).spef $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/$(3).log
-$(eval $(call hash,eco,$(BUILD)/5_route.odb flow/eco.tcl flow/corners.tcl flow/routing.tcl constraints/mode_a.sdc constraints/shift.sdc))
+$(eval $(call hash,eco,$(BUILD)/5_route.odb flow/eco.tcl flow/port_margin.tcl flow/corners.tcl flow/routing.tcl constraints/mode_a.sdc constraints/shift.sdc))
 $(BUILD)/5_3_eco_shift.odb: $(BUILD)/eco.hash
 	$(call eco_run,mode_a,5_route,5_2_eco)
 	$(call eco_run,shift,5_2_eco,5_3_eco_shift)
@@ -188,26 +198,20 @@ eco: $(BUILD)/5_3_eco_shift.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
 # HAND-OFF VIEWS
-# GDS, netlist, SPEF, the abstract with the reserved M7 bands open, a timing view for each
-# functional mode and corner, and the SDC of each mode.
-HANDOFF = build/handoff
-.PHONY: handoff
-handoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
-	mkdir -p $(HANDOFF)
-	HANDOFF_DIR=$(abspath $(HANDOFF)) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(BUILD)/logs/abstract.log
-	for mode in mode_a mode_b; do for corner in slow fast; do \
-	  MODE=$$mode CORNER=$$corner SDC_FILE=$(abspath constraints)/$$mode.sdc HANDOFF_DIR=$(abspath $(HANDOFF)) \
-	    $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(BUILD)/logs/timing_model_$${mode}_$$corner.log || exit 1; \
-	done; done
-	cp $(BUILD)/6_final.gds $(HANDOFF)/cwr.gds
-	cp constraints/mode_a.sdc constraints/mode_b.sdc constraints/shift.sdc $(HANDOFF)/
+include flow/handoff.mk
 
 # SIGN-OFF OF THE FINAL LAYOUT
 # Every check runs to the end, and the target fails afterwards if one of them failed.
 .PHONY: signoff
+# SIGNOFF_FLAGS may add --record or --release. The drop maps are drawn from the run's voltage files.
+SIGNOFF_FLAGS =
 signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	status=0; \
-	$(SIGNOFF) --out build/signoff/cwr -j $(THREADS) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/cwr -j $(THREADS) || status=1; \
+	mkdir -p build/figures; \
+	for net in VDD VSS; do \
+	  python3 scripts/drop_map.py build/signoff/cwr/ir/$$net.voltage.csv --net $$net --png build/figures/ir_$$net.png || status=1; \
+	done; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory figures || status=1; \
 	$(MAKE) --no-print-directory clock-switch four-state || status=1; \

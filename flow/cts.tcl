@@ -131,7 +131,7 @@ report_tns -min
 # load from the fast Liberty and finds no layout for it (CTS-0118). Hold at the fast corner
 # is repaired ahead of global routing.
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 2
 detailed_placement
 check_placement -verbose
 

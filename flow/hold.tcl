@@ -15,7 +15,11 @@ puts "$::env(MODE) before hold repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
-repair_timing -hold -hold_margin 5
+
+# The margin is small because the 8 ps hold uncertainty and the 5% derates are in already,
+# and the routed ECO repairs what routing moves. A mode A trial put in 1,753 buffers at 5 ps
+# and 1,385 at 2 ps.
+repair_timing -hold -hold_margin 2
 detailed_placement
 check_placement
 global_connect

@@ -1,9 +1,13 @@
 include = "signoff/cwr.limits.toml"
 design = "design.json"
 
+# CI judges the placed database (-D layout=3_place) for the die area goal.
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/cwr/base/1_2_yosys.v"
-odb = "build/flow/6_final.odb"
+odb = "build/flow/$layout.odb"
 gds = "build/flow/6_final.gds"
 
 # MODES
@@ -47,7 +51,7 @@ reason = "reset ports, each taken through a two-flop synchronizer in every domai
 [[crossing]]
 scheme = "reset"
 from = ["clk_rst_n"]
-reason = "power-on reset, which clears the clock mux's select flops and sets the core reset synchronizer asynchronously, and is released with core_rst_n still low"
+reason = "power-on reset, which clears a two-flop reset synchronizer on each clock mux leg's select clock and sets the core reset synchronizer asynchronously, and is released with core_rst_n still low"
 
 # Each leg's enable is taken through two flops on the leg's own clock, but the
 # other leg's feedback enters both stages, so that a leg never starts while the
