@@ -38,3 +38,21 @@ Three survivors stay, each with the reason no port-level test reaches it:
   frame start is resolved only while no frame is open, when at most one whole
   frame holds slots. That is at most eight of nine, so a slot is always free
   and the term cannot change the outcome.
+
+At commit a861cf9 (the clock mux's leg reset synchronizers) ``signoff run
+--only lock,design,bench,mutants,coverage`` caught 27 of 30 over all modules
+(90%, at least 85) and 19 of 20 in control logic (95%). The survivors were the
+store bank clock inversion and the held frame start above, the scan leg's
+enable stuck at 1 at the clk_b select mux (scan mode, which the bench does not
+enter), and a new one::
+
+    survivor 17 (all): rtl/cwr_reset_release.sv:10:
+    u_clock_mux.u_reset_a.first stuck at 1
+
+With the first stage stuck, the leg's reset synchronizer has one stage, and
+the selected leg starts one edge early after ``clk_rst_n`` rises. Nothing at
+the ports of the top shows the start edge. The clock switch check does: with
+the fault applied by hand to a copy, its mux bench failed 21 times (``mux
+reset 7: first output edge on rising edge 4 of clk_b after the release``),
+against a pass on the unmodified RTL.
+
