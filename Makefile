@@ -138,12 +138,16 @@ four-state:
 # OWN CHECKS OF THE FINAL LAYOUT
 # Scan flush through every chain of the final netlist, and the clock, utilization and SLVT
 # figures at each corner and mode, each session extracting the final layout itself.
-.PHONY: scan-flush figures
+.PHONY: scan-flush figures clock-switch-layout
 scan-flush: $(BUILD)/6_final.odb
 	python3 tests/scan_flush/run.py --netlist $(BUILD)/6_final.v --work build/scan_flush
 
 figures: $(BUILD)/6_final.odb
 	DB=$(BUILD_DIR)/6_final.odb LOG_DIR=build/figures python3 scripts/figures.py
+
+# The clock switch at random phase on the final netlist, with the clock path's delays at SS and FF.
+clock-switch-layout: $(BUILD)/6_final.odb
+	python3 tests/clock_switch_netlist/run.py --netlist $(BUILD)/6_final.v --odb $(BUILD)/6_final.odb
 
 # CONTINUOUS INTEGRATION
 # The function checks and the two own simulations run beside synthesis and placement, and the
@@ -200,6 +204,9 @@ final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 # HAND-OFF VIEWS
 include flow/handoff.mk
 
+# POWER BY MODE
+include flow/power.mk
+
 # SIGN-OFF OF THE FINAL LAYOUT
 # Every check runs to the end, and the target fails afterwards if one of them failed.
 .PHONY: signoff
@@ -212,8 +219,10 @@ signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	for net in VDD VSS; do \
 	  python3 scripts/drop_map.py build/signoff/cwr/ir/$$net.voltage.csv --net $$net --png build/figures/ir_$$net.png || status=1; \
 	done; \
+	$(MAKE) --no-print-directory power || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory figures || status=1; \
 	$(MAKE) --no-print-directory clock-switch four-state || status=1; \
+	$(MAKE) --no-print-directory clock-switch-layout || status=1; \
 	DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	exit $$status

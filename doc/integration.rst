@@ -5,8 +5,9 @@ Goyang-CWR reassembles the upstream minislots of one 96 MHz channel into
 codeword order for the decoder cluster, and the node chip carries six of them.
 Each is one flat hard block on ASAP7 (top module ``cwr``) with its 24 SRAM
 macros inside, placed between its equalizer on the west and its decoders on
-the east. Its ports and registers are given in the interface specification,
-and its design, floorplan and port budgets in the specification.
+the east. The die is 337.122 x 226.800 um. Its ports and registers are given
+in the interface specification, and its design, floorplan and port budgets in
+the specification.
 
 Pins
 ----
@@ -15,7 +16,7 @@ The block has 565 signal pins. The equalizer is on the west edge, the decoder
 on the east edge, and everything else on the north edge. No pin is on the
 south edge, where the store field is flush. Pins on the west and east edges
 are on M4 and pins on the north edge on M5, spread evenly within each run.
-The hand-off LEF gives the place of each.
+The hand-off LEF gives the place of each, and the pin order file lists them.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +29,8 @@ The hand-off LEF gives the place of each.
      - 265
      - From south to north: ``eq_data[255]`` down to ``eq_data[0]``,
        ``eq_frame[3]`` down to ``eq_frame[0]``, ``eq_eos``, ``eq_sos``,
-       ``eq_sof``, ``eq_ready``, ``eq_valid``. The run ends below the map
-       pages in the north-west corner.
+       ``eq_sof``, ``eq_ready``, ``eq_valid``. The run starts 8 um above the
+       south edge and ends 4 um below the map pages in the north-west corner.
    * - east
      - 131
      - From south to north: ``dec_data[0]`` to ``dec_data[63]``,
@@ -38,29 +39,56 @@ The hand-off LEF gives the place of each.
        high FIFO register files.
    * - north
      - 169
-     - From west to east, in three runs. From the map pages to 10 um west of
-       the middle: ``map_valid``, ``map_ready``, ``map_first``,
+     - From west to east, in four runs. From 4 um east of the map pages to
+       10 um west of the middle: ``map_valid``, ``map_ready``, ``map_first``,
        ``map_last``, ``map_data[0]`` to ``map_data[63]``, ``reg_req``,
        ``reg_ack``, ``reg_write``, ``reg_addr[0]`` to ``reg_addr[5]``,
        ``reg_wdata[0]`` to ``reg_wdata[31]``, ``reg_rdata[0]`` to
        ``reg_rdata[31]``. Within 8.64 um of the middle, above the clock mux:
        ``clk_rst_n``, ``core_rst_n``, ``clk_sel``, ``clk_a``, ``clk_b``,
-       ``scan_clk``, ``test_mode``, ``dec_clk``, ``dec_rst_n``,
-       ``reg_clk``, ``reg_rst_n``. From 10 um east of the middle, west of
-       the profile macro: ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``,
-       ``scan_out[0]`` to ``scan_out[7]``.
+       ``scan_clk``, ``test_mode``, ``reg_clk``, ``reg_rst_n``. From 10 um
+       to 40 um east of the middle: ``scan_en``, ``scan_in[0]`` to
+       ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``. From 8 um to
+       4 um west of the profile macro: ``dec_clk``, ``dec_rst_n``.
 
-The block's timing assumes a ``BUFx4_ASAP7_75t_R`` driving each input and
-10 fF on each output.
+``dec_clk`` and ``dec_rst_n`` sit at the east end of the north edge, so that
+the decoder side's synchronized reset, which gates ``dec_valid`` and
+``dec_restart``, is near the FIFO and the ``dec_`` pins.
 
 Clocks and modes
 ----------------
 
-``clk_a`` (1.125 GHz) and ``clk_b`` (750 MHz) come from the node PLL and enter
-the block's glitch-free mux. ``dec_clk`` (1.0 GHz) comes from the decoder
-cluster, ``reg_clk`` (100 MHz) from the host, and ``scan_clk`` (100 MHz) from
-the tester. All five are asynchronous to one another, and the block needs no
-relation between them.
+All five clocks are asynchronous to one another, and the block needs no
+phase or frequency relation between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 18 52
+
+   * - clock
+     - frequency
+     - source
+     - drives
+   * - ``clk_a``
+     - 1.125 GHz
+     - node PLL
+     - the core in mode A, through the glitch-free mux
+   * - ``clk_b``
+     - 750 MHz
+     - node PLL
+     - the core in mode B, through the glitch-free mux
+   * - ``dec_clk``
+     - 1.0 GHz
+     - decoder cluster
+     - the FIFO's read side and the decoder port
+   * - ``reg_clk``
+     - 100 MHz
+     - host
+     - the register port
+   * - ``scan_clk``
+     - 100 MHz
+     - tester
+     - every flip-flop in shift, and nothing otherwise
 
 .. list-table::
    :header-rows: 1
@@ -88,60 +116,360 @@ relation between them.
      - ``scan_clk``, which then also clocks the ``dec_clk`` and ``reg_clk``
        logic
 
-``clk_sel`` may move at any time, but traffic should be paused while it does,
-because the port timing follows the selected clock. In shift the test
-procedure holds ``clk_sel`` and the reset ports as the interface specification
-requires, and a core reset follows the fall of ``test_mode``.
+A clock switch needs both PLL clocks running, because each leg's select
+flops run on the leg's own clock.
 
-The SDC of each mode (``mode_a``, ``mode_b``, ``shift``) carries the block's
-clocks under the names of their ports and the port budgets of the
-specification. Budgets count from the mean clock arrival at the block's port
-registers, and the chip times each interface from the clock at the block's
-pin.
+Clock switch
+~~~~~~~~~~~~
+
+``clk_sel`` may move at any time, and the mux never gives a pulse shorter
+than half a ``clk_a`` period. The port timing follows the selected clock,
+though, so traffic on the core ports is paused for the switch:
+
+#. Stop between frames. The equalizer and the map source hold ``eq_valid``
+   and ``map_valid`` low. The register port may keep running, and the
+   simulation lets the decoder take the last frame before each switch.
+#. Move ``clk_sel`` (0 for ``clk_a``, 1 for ``clk_b``).
+#. Wait 8 ns, then resume the core ports on the new clock.
+
+The old clock gives its last pulse on the second rising edge of its own
+clock after ``clk_sel`` moves, the third if the first select flop misses
+setup. The new clock gives its first pulse on the third rising edge of its
+own clock after that, or the fourth. A switch to ``clk_b`` is thus over
+within 3 x 0.889 + 4 x 1.333 = 8.0 ns, and a switch to ``clk_a`` within
+7.6 ns. The clock switch simulation (``make clock-switch``, 200 switches each
+way at random phase) bounds the stop at the mux output by three periods of
+each source (6.7 ns) and measured at most 3.55 ns, with every pulse at least
+444.44 ps long and no cell lost or repeated.
 
 Resets
 ------
 
-All four resets are active low and asynchronous at the pins, and each must be
-held low for at least 40 ns with its clocks running. At power-on:
+Every reset is active low and asynchronous at its pin, and every clock it
+reaches must run while it is low. Each reset but ``clk_rst_n`` passes a
+two-flop synchronizer in every domain that it clears, and its assertion and
+release act on that domain's clock edge.
 
-#. Assert all four resets with the clocks running.
-#. Release ``clk_rst_n``. The selected leg of the mux starts on the fifth or
-   sixth rising edge of its clock.
-#. Release ``core_rst_n`` at least 40 ns after ``clk_rst_n``. ``dec_rst_n``
-   and ``reg_rst_n`` may be released at any time after their 40 ns.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - reset
+     - minimum low
+     - clears
+   * - ``clk_rst_n``
+     - 40 ns
+     - The clock mux's leg reset synchronizers, and through them its select
+       flops, at once, so the core clock stops. It also sets the core reset
+       synchronizer, so ``eq_ready`` and ``map_ready`` are low from
+       power-on.
+   * - ``core_rst_n``
+     - 40 ns
+     - Ingest, pages, contexts, the slot ring, the plan pass, the drain and
+       both sides of the output FIFO. Frames not yet sent in full are lost.
+       The register domain keeps its configuration.
+   * - ``dec_rst_n``
+     - 40 ns
+     - The FIFO's read side and ``dec_valid``, and through the core the
+       FIFO's write side. The core keeps running.
+   * - ``reg_rst_n``
+     - 40 ns
+     - Every register of the register domain and the access in progress.
+       The core keeps its frames and takes the reset values as one
+       configuration write, with ``CTRL.enable`` 0.
+
+The 40 ns cover the two-flop synchronizer of the slowest clock that a reset
+reaches (``reg_clk``, 10 ns), one period for the phase of the release and one
+of margin. After ``core_rst_n`` or ``dec_rst_n`` the first beat on
+``dec_data`` has ``dec_restart`` high.
+
+At power-on:
+
+#. Assert all four resets with the clocks running, for at least 40 ns.
+#. Release ``clk_rst_n``. The selected leg starts on the fifth rising edge of
+   its clock, the sixth if the first stage of its reset synchronizer misses
+   recovery (within 8.0 ns in mode B).
+#. Release ``core_rst_n`` at least 40 ns after ``clk_rst_n``. The core then
+   sees more than 30 ns of reset on a running clock. ``dec_rst_n`` and
+   ``reg_rst_n`` may be released at any time after their 40 ns.
 
 In operation ``core_rst_n``, ``dec_rst_n`` and ``reg_rst_n`` may each be
-pulsed alone, at any time. What each does at the ports is given in the
-interface specification. ``clk_rst_n`` stops the core clock and may only be
+pulsed alone, at any time. ``clk_rst_n`` is for power-on only, and is always
 asserted together with ``core_rst_n``.
+
+Port budgets
+------------
+
+Each mode's SDC (``mode_a``, ``mode_b``, ``shift``) names the clocks as their
+ports and sets the budgets below. A delay is the time that the far side
+takes of the cycle: its launch and wire for an input, its wire and setup for
+an output. The minimum delay is 0 on every port. In mode A the core clock is
+``clk_a``, in mode B ``clk_b``, and mode B keeps mode A's fractions of the
+core period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 17 17 18
+
+   * - ports
+     - clock
+     - mode A (ps)
+     - mode B (ps)
+     - shift (ps)
+   * - ``eq_valid``, ``eq_data``, ``eq_sos``, ``eq_eos``, ``eq_sof``,
+       ``eq_frame`` (in)
+     - core
+     - 356
+     - 534
+     - 4,000
+   * - ``eq_ready`` (out)
+     - core
+     - 400
+     - 600
+     - 4,000
+   * - ``map_valid``, ``map_data``, ``map_first``, ``map_last`` (in),
+       ``map_ready`` (out)
+     - core
+     - 480
+     - 720
+     - 4,000
+   * - ``dec_ready`` (in), ``dec_valid``, ``dec_data``, ``dec_restart``
+       (out)
+     - ``dec_clk``
+     - 500
+     - 500
+     - 4,000
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` (in),
+       ``reg_ack``, ``reg_rdata`` (out)
+     - ``reg_clk``
+     - 4,500
+     - 4,500
+     - 4,000
+   * - ``scan_in[0..5]``, ``scan_out[0..5]``
+     - core
+     - 355.56
+     - 533.34
+     - 4,000
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - ``dec_clk``
+     - 400
+     - 400
+     - 4,000
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``reg_clk``
+     - 4,000
+     - 4,000
+     - 4,000
+   * - ``scan_en`` (in)
+     - all three
+     - 355.56, 400, 4,000
+     - 533.34, 400, 4,000
+     - 4,000
+
+In shift every port is timed against ``scan_clk``. In the functional modes
+the scan ports hold 40% of their chain's clock period, and ``scan_en`` meets
+all three clocks.
+
+* The reference of every budget is the mean clock arrival at the block's
+  port registers of that clock, once the tree is built. The core tree's
+  insertion delay was 304.3 ps from ``clk_a`` and 306.1 ps from ``clk_b`` at
+  SS on the previous layout (``make figures``). The chip times each
+  interface with the hand-off Liberty abstracts, whose arcs start at our
+  clock pins and include the tree.
+* Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
+  10 fF. A larger load or a weaker driver takes time from the block's
+  share.
+* ``clk_sel``, ``test_mode`` and the four resets are asynchronous and need
+  only a clean edge. ``test_mode`` is static within a mode.
 
 Routing over the block
 ----------------------
 
-The block routes on M1 to M7. A third of the M7 tracks, all vertical at 64 nm
-pitch, is reserved for the other channels' buses over the block. Our M7
-supply straps come in pairs every 10.8 um, and in each such pitch one band of
-59 tracks (3.776 um), centred between two pairs, runs across the full height
-of the block and is kept free of our wires and straps. The first band starts
-at x = 10.480 um from the die's lower left corner, and the 30 bands repeat
-every 10.8 um. The hand-off abstract leaves these bands open and obstructs
-the rest of M7. The chip must not route over the block on M1 to M6, or on M7
-outside those bands.
+The block uses every layer from M1 to M7:
+
+* cell pins on M1, and the supply rails on M1 and M2
+* signals on M2 to M7, clocks on M4 to M7
+* the power grid's straps on M5, M6 and M7, and its ring on M6 and M7
+* the macros' own obstructions on M1 to M4
+* the block's pins on M4 (west and east) and M5 (north), and the supply
+  pins on M7
+
+The chip must not route over the block on M1 to M6.
+
+A third of M7's tracks is reserved for the other channels' buses over the
+block. Our M7 supply straps come in pairs every 10.8 um, and in each such
+pitch one band of 59 vertical tracks (3.776 um at the 64 nm pitch), centred
+between two pairs, runs across the full height of the die and is kept free of
+our wires and straps. There are 30 bands, which hold 1,770 of the die's
+5,267 M7 tracks (33.6%). Each band starts half a track ahead of a track, so
+that it holds whole tracks, and the pitch between bands is thus 10.752 or
+10.816 um. The left edges are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bands
+     - left edge x (um, from the die's lower left corner)
+   * - 0 to 9
+     - 10.480, 21.296, 32.048, 42.864, 53.680, 64.496, 75.248, 86.064,
+       96.880, 107.696
+   * - 10 to 19
+     - 118.448, 129.264, 140.080, 150.896, 161.648, 172.464, 183.280,
+       194.096, 204.848, 215.664
+   * - 20 to 29
+     - 226.480, 237.296, 248.048, 258.864, 269.680, 280.496, 291.248,
+       302.064, 312.880, 323.696
+
+The hand-off abstract leaves these bands open and obstructs the rest of M7.
+
+Supply and static IR drop
+-------------------------
+
+``VDD`` and ``VSS`` are pins on our vertical M7 straps, and the chip's grid
+lands on them from above. There are 31 strap pairs, 0.544 um wide and from
+y = 1.952 to 224.848 um, with ``VSS`` at x = 6.048 + 10.8n um and ``VDD`` at
+x = 6.912 + 10.8n um (n from 0 to 30), and the ring's west and east sides on
+M7 are pins as well.
+
+In a hierarchy the drops of the levels add, so the chip's static budget is
+shared out. The block takes 3% of 0.70 V (21 mV) on each rail, measured from
+our M7 pins with ideal supplies on them, at the sign-off's power of the
+workload, which adds 4 mW per store bank and 2 mW per other macro to the
+Liberty figures. The chip's grid above our pins must keep its own drop within
+the chip's budget less that share. In a trial on the previous layout the
+block's own drop was 1.36% on ``VDD`` and 2.25% on ``VSS``, and the final
+run's figures replace these.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are pins on our vertical M7 straps, and the chip's grid
-lands on them from above. The block keeps its static drop within 3% of the
-supply on each rail, judged with 4 mW per store bank and 2 mW per other macro
-plus the cells' power in the workload. The drop of the chip's grid adds to
-it, and the chip's budget must leave the block its 3%.
+We measure the power of the routed layout per mode at TT (0.70 V, 25 C), the
+corner of the sign-off's power figure, with extracted parasitics and the
+SDC's drivers and loads. The activity is the sign-off's own. Its power check
+simulates the testbench's workload (eight frames, about 14 us) on the final
+netlist in mode A and records every pin's transitions and duty.
+
+* Mode A takes that activity as it stands.
+* Mode B takes the same activity per core cycle with ``clk_b`` at 750 MHz.
+  Every pin's transition rate is scaled by the ratio of the core periods
+  (0.666), except on the ports and trees of ``dec_clk``, ``reg_clk``,
+  ``scan_clk`` and ``clk_a``'s own leg, whose frequency does not follow the
+  core. The decoder side's data is scaled too, since it carries the core's
+  beats.
+* Shift has no workload. We give every input and every signal pin 0.5
+  transitions a ``scan_clk`` cycle (random scan data flips a chain flop on
+  half the cycles), which bounds the logic behind the flops from above, and
+  the clock trees run at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - mW at TT
+     - mode A
+     - mode B
+     - shift
+   * - sequential
+     - 12.50
+     - 8.38
+     - 2.29
+   * - combinational
+     - 3.30
+     - 2.24
+     - 3.64
+   * - clock
+     - 8.92
+     - 6.02
+     - 0.84
+   * - macros, from their Liberty (estimate)
+     - 83.87
+     - 58.74
+     - 10.48
+   * - total
+     - 108.59
+     - 75.37
+     - 17.26
+   * - of which internal, switching, leakage
+     - 98.22, 7.10, 3.27
+     - 67.34, 4.76, 3.27
+     - 10.89, 3.15, 3.22
+   * - with the macros' stated 84 mW added, unscaled (estimate)
+     - 192.59
+     - 159.37
+     - 101.26
+
+The figures come from one run of the power script (``make power``, which
+runs the sign-off's power check for the activity and then the script once a
+mode) on the previous layout, commit 2ab5d48 with the RTL of bb776fb. The
+sign-off's power check, which adds the same 84 mW to the Liberty figures,
+gives 192.8 mW on that layout in mode A. The fake macros' Liberty charges a
+fixed energy on every clock edge, about 3 mW a macro at 1.125 GHz whatever
+the access, so the macro rows and every total are estimates. The cells alone
+take 24.7 mW in mode A and 16.6 mW in mode B. Glitches are not counted,
+because the workload runs without cell delays.
+
+Test mode and scan
+------------------
+
+The tester enters and leaves shift in this order:
+
+#. With the block out of reset, set ``clk_sel`` to 1, and hold it and all
+   four resets at 1 until shift is over.
+#. Raise ``test_mode``, then ``scan_en``. Only ``scan_en`` may move while
+   ``test_mode`` is high.
+#. Shift on ``scan_clk`` at up to 100 MHz.
+#. Lower ``scan_en``, then ``test_mode``, then return ``clk_sel`` to its
+   functional value.
+#. Pulse ``core_rst_n`` for at least 40 ns. The legs can cut a pulse while
+   ``test_mode`` moves, so the core's state is not trusted until then.
+
+In shift ``scan_clk`` clocks every flip-flop, the core's through the third
+leg of the glitch-free mux and the ``dec_clk`` and ``reg_clk`` logic's
+through a test mux at each of those ports, and the domain resets come
+straight from their ports. The SRAMs take whatever the chains hold, so their
+contents are undefined after shift.
+
+There are eight chains, each within one functional clock domain. The counts
+are those of the previous layout's scan stitch, and they can move by a few
+flip-flops with each layout. The test program takes the lengths from the
+hand-off netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - chain (``scan_in``, ``scan_out`` bit)
+     - domain in function
+     - flip-flops
+     - ``scan_out``
+   * - 0
+     - core
+     - 1,466
+     - true
+   * - 1 to 5
+     - core
+     - 1,467 each
+     - inverted
+   * - 6
+     - ``dec_clk``
+     - 39
+     - inverted
+   * - 7
+     - ``reg_clk``
+     - 436
+     - true
+
+The kit's scan flip-flop (``SDFH``) has only a ``QN`` output, so every stage
+of a chain inverts. A bit at ``scan_in`` reaches ``scan_out`` after as many
+``scan_clk`` cycles as the chain has flip-flops, inverted when that count is
+odd. The clock mux's select flops, its leg reset synchronizers and the core
+reset synchronizer have an asynchronous reset or set and are not on a chain.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database.
+The Makefile builds every view from the routed database (``make handoff``).
 
 .. list-table::
    :header-rows: 1
@@ -156,8 +484,8 @@ The Makefile builds every view from the routed database.
      - The block's abstract with its pins, the supply pins on M7, and
        obstructions on M1 to M7 that leave the reserved M7 bands open.
    * - Liberty
-     - Timing abstracts of the block for each mode at the slow and fast
-       corners.
+     - Timing abstracts of the block for each mode at the slow, typical and
+       fast corners.
    * - netlist
      - The routed Verilog netlist with the scan chains.
    * - SPEF
@@ -165,18 +493,30 @@ The Makefile builds every view from the routed database.
    * - SDC
      - One constraint set for each mode: ``mode_a``, ``mode_b`` and
        ``shift``.
+   * - pin order
+     - Every pin with its edge, layer and place.
 
-SRAM models
------------
+Known limits
+------------
 
-The SRAM macros are the kit's ASAP7 fake memories. Their Liberty has a
-typical view only (read data 218 ps after the clock, 50 ps setup and hold),
-and the block's timing takes it at both corners with a 10% derate. Their power
-is an assumed figure. Figures that rest on these views are estimates:
-
-* slack on paths to and from the macros at SS and FF
-* the Liberty abstracts' arcs through the macros
-* macro power and the static IR drop
-
-Where the chip uses real memories of the same size and pins, the block's
-timing must be checked again with their views.
+* The SRAM macros are the kit's ASAP7 fake memories, with a typical view
+  only (read data 218 ps after the clock, 50 ps setup and hold). The block's
+  timing takes that view at every corner with a 10% derate. Slack on paths
+  to and from the macros, the Liberty abstracts' arcs through them, macro
+  power and the static IR drop rest on it and are estimates.
+* The macros' power is an assumed figure (4 mW a store bank, 2 mW any other
+  macro) on top of their fake Liberty. Where the chip uses real memories of
+  the same size and pins, timing, power and IR drop must be checked again
+  with their views.
+* The kit's register file model has the wrong ports, and our simulations use
+  models written from the LEF.
+* The kit has no antenna rules, so the block has no antenna check, and the
+  sign-off's LVS compares the GDS's pins and nets with the database.
+* On the previous layout, output hold in shift at FF missed by 1.9 ps on two
+  shift outputs (the worst from ``u_regs/port_rdata[31]`` to
+  ``scan_out[7]``). The tester must allow for it until a later layout
+  closes it.
+* The block is signed off only when a release run of the sign-off gives
+  SIGNOFF PASS. The last full run, on the previous layout, left the ``VDD``
+  drop (3.15% against 3%) and that output hold open, so the block is not
+  signed off.
