@@ -158,7 +158,7 @@ ci:
 ci-checks: function clock-switch four-state flow-checks early check-floorplan goals
 
 # ROUTING
-.PHONY: cts hold grt route eco final
+.PHONY: cts hold grt route eco eco-port final
 $(eval $(call hash,cts,$(BUILD)/3_place.odb flow/cts.tcl flow/clock_report.tcl flow/timing.tcl flow/libraries.tcl flow/routing.tcl $(SDC_A) $(SDC_B)))
 $(BUILD)/4_cts.odb: $(BUILD)/cts.hash
 	$(call run,cts)
@@ -190,7 +190,14 @@ $(BUILD)/5_3_eco_shift.odb: $(BUILD)/eco.hash
 	$(call eco_run,mode_a,5_route,5_2_eco)
 	$(call eco_run,shift,5_2_eco,5_3_eco_shift)
 
-$(eval $(call hash,final,$(BUILD)/5_3_eco_shift.odb flow/final.tcl))
+# A last shift round on the ports, with the margin that the two-corner session's reference needs.
+$(eval $(call hash,eco_port,$(BUILD)/5_3_eco_shift.odb flow/eco_port.tcl flow/port_margin.tcl flow/corners.tcl flow/routing.tcl constraints/shift.sdc))
+$(BUILD)/5_4_eco_port.odb: $(BUILD)/eco_port.hash
+	MODE=shift SDC_FILE=$(abspath constraints/shift.sdc) ECO_IN=$(BUILD_DIR)/5_3_eco_shift.odb SPEF_IN=$(BUILD_DIR)/5_3_eco_shift.spef \
+	  ECO_OUT=$(BUILD_DIR)/5_4_eco_port.odb SPEF_OUT=$(BUILD_DIR)/5_4_eco_port.spef \
+	  $(OPENROAD) flow/eco_port.tcl 2>&1 | tee $(BUILD)/logs/5_4_eco_port.log
+
+$(eval $(call hash,final,$(BUILD)/5_4_eco_port.odb flow/final.tcl))
 $(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(BUILD)/final.hash
 	$(call run,final)
 
@@ -199,6 +206,7 @@ hold: $(BUILD)/4_3_hold_shift.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_3_eco_shift.odb
+eco-port: $(BUILD)/5_4_eco_port.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
 # HAND-OFF VIEWS
@@ -210,7 +218,8 @@ include flow/power.mk
 # SIGN-OFF OF THE FINAL LAYOUT
 # Every check runs to the end, and the target fails afterwards if one of them failed.
 .PHONY: signoff
-# SIGNOFF_FLAGS may add --record or --release. The drop maps are drawn from the run's voltage files.
+# SIGNOFF_FLAGS may add --record or --release, not both, since a release compares its figures
+# with the record. The drop maps are drawn from the run's voltage files.
 SIGNOFF_FLAGS =
 signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	status=0; \

@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/5_3_eco_shift.odb
+read_db $::env(BUILD_DIR)/5_4_eco_port.odb
 
 # FILL
 # Fillers only: decap cells placed after routing can break spacing to the wires.
