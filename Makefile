@@ -158,7 +158,7 @@ ci:
 ci-checks: function clock-switch four-state flow-checks early check-floorplan goals
 
 # ROUTING
-.PHONY: cts hold grt route eco eco-port final
+.PHONY: cts hold grt route eco eco-port eco-fast final
 $(eval $(call hash,cts,$(BUILD)/3_place.odb flow/cts.tcl flow/clock_report.tcl flow/timing.tcl flow/libraries.tcl flow/routing.tcl $(SDC_A) $(SDC_B)))
 $(BUILD)/4_cts.odb: $(BUILD)/cts.hash
 	$(call run,cts)
@@ -197,7 +197,14 @@ $(BUILD)/5_4_eco_port.odb: $(BUILD)/eco_port.hash
 	  ECO_OUT=$(BUILD_DIR)/5_4_eco_port.odb SPEF_OUT=$(BUILD_DIR)/5_4_eco_port.spef \
 	  $(OPENROAD) flow/eco_port.tcl 2>&1 | tee $(BUILD)/logs/5_4_eco_port.log
 
-$(eval $(call hash,final,$(BUILD)/5_4_eco_port.odb flow/final.tcl))
+# And a shift round at FF alone, where the ports count from the register that sign-off takes.
+$(eval $(call hash,eco_fast,$(BUILD)/5_4_eco_port.odb flow/eco_fast.tcl flow/port_margin.tcl flow/routing.tcl constraints/shift.sdc))
+$(BUILD)/5_5_eco_fast.odb: $(BUILD)/eco_fast.hash
+	MODE=shift SDC_FILE=$(abspath constraints/shift.sdc) ECO_IN=$(BUILD_DIR)/5_4_eco_port.odb SPEF_IN=$(BUILD_DIR)/5_4_eco_port.spef \
+	  ECO_OUT=$(BUILD_DIR)/5_5_eco_fast.odb SPEF_OUT=$(BUILD_DIR)/5_5_eco_fast.spef \
+	  $(OPENROAD) flow/eco_fast.tcl 2>&1 | tee $(BUILD)/logs/5_5_eco_fast.log
+
+$(eval $(call hash,final,$(BUILD)/5_5_eco_fast.odb flow/final.tcl))
 $(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(BUILD)/final.hash
 	$(call run,final)
 
@@ -207,6 +214,7 @@ grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_3_eco_shift.odb
 eco-port: $(BUILD)/5_4_eco_port.odb
+eco-fast: $(BUILD)/5_5_eco_fast.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
 # HAND-OFF VIEWS

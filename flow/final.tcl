@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/5_4_eco_port.odb
+read_db $::env(BUILD_DIR)/5_5_eco_fast.odb
 
 # FILL
 # Fillers only: decap cells placed after routing can break spacing to the wires.
