@@ -305,7 +305,7 @@ def numbers(text):
     return [float(value) for value in re.findall(r"-?\d+\.?\d*(?:e-?\d+)?", text)]
 
 
-def liberty_arcs(path, load):
+def liberty_arcs(path, load, strict=True):
     library = read_liberty(path)["children"][0]
     if library["attributes"].get("time_unit") != "1ps" or library["attributes"].get("capacitive_load_unit") != "1,fF":
         raise Miss(f"{path}: units are not ps and fF")
@@ -332,6 +332,9 @@ def liberty_arcs(path, load):
                         index = numbers(table["attributes"]["index_1"])
                         values = numbers(table["attributes"]["values"])
                         arcs[(pin["args"], clock, "output", table["name"][5:])] = interpolate(index, values, load)
+            elif kind in ("combinational", None) and not strict:
+                # In shift the resets pass straight from their ports, so the view has combinational arcs.
+                arcs[(pin["args"], clock, "combinational", "")] = None
             elif kind not in ("min_clock_tree_path", "max_clock_tree_path"):
                 raise Miss(f"{path}: {pin['args']} has a {kind} arc, which the check does not compare")
     return pins, arcs
@@ -379,7 +382,7 @@ def check_timing(directory, mode, corner, ports, root):
     if load is None:
         raise Miss(f"constraints/{mode}.sdc sets no load on all outputs")
     path = os.path.join(directory, f"cwr_{mode}_{corner}.lib")
-    pins, arcs = liberty_arcs(path, float(load.group(1)))
+    pins, arcs = liberty_arcs(path, float(load.group(1)), strict=mode in COMPARED_MODES)
     missing = sorted(set(ports) - pins)
     if missing:
         raise Miss(f"{path}: ports without a pin: {', '.join(missing[:10])}")
