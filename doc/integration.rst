@@ -272,8 +272,8 @@ all three clocks.
 
 * The reference of every budget is the mean clock arrival at the block's
   port registers of that clock, once the tree is built. The core tree's
-  insertion delay was 304.3 ps from ``clk_a`` and 306.1 ps from ``clk_b`` at
-  SS on the previous layout (``make figures``). The chip times each
+  insertion delay is 313.4 ps from ``clk_a`` and 314.1 ps from ``clk_b`` at
+  SS on the final layout (``make figures``, commit 752b1fe). The chip times each
   interface with the hand-off Liberty abstracts, whose arcs start at our
   clock pins and include the tree.
 * Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
@@ -337,9 +337,9 @@ shared out. The block takes 3% of 0.70 V (21 mV) on each rail, measured from
 our M7 pins with ideal supplies on them, at the sign-off's power of the
 workload, which adds 4 mW per store bank and 2 mW per other macro to the
 Liberty figures. The chip's grid above our pins must keep its own drop within
-the chip's budget less that share. In a trial on the previous layout the
-block's own drop was 1.36% on ``VDD`` and 2.25% on ``VSS``, and the final
-run's figures replace these.
+the chip's budget less that share. On the final layout the block's own drop
+is 1.26% on ``VDD`` and 1.24% on ``VSS`` (the release sign-off run, commit
+752b1fe), an estimate since the macros' power is assumed.
 
 Power
 -----
@@ -371,39 +371,39 @@ netlist in mode A and records every pin's transitions and duty.
      - mode B
      - shift
    * - sequential
-     - 12.50
+     - 12.51
      - 8.38
-     - 2.29
+     - 2.30
    * - combinational
-     - 3.30
-     - 2.24
-     - 3.64
+     - 3.27
+     - 2.22
+     - 3.63
    * - clock
-     - 8.92
-     - 6.02
+     - 8.89
+     - 5.99
      - 0.84
    * - macros, from their Liberty (estimate)
-     - 83.87
-     - 58.74
+     - 83.86
+     - 58.73
      - 10.48
    * - total
-     - 108.59
-     - 75.37
-     - 17.26
+     - 108.52
+     - 75.33
+     - 17.25
    * - of which internal, switching, leakage
-     - 98.22, 7.10, 3.27
-     - 67.34, 4.76, 3.27
-     - 10.89, 3.15, 3.22
+     - 98.18, 7.08, 3.27
+     - 67.31, 4.75, 3.27
+     - 10.89, 3.14, 3.22
    * - with the macros' stated 84 mW added, unscaled (estimate)
-     - 192.59
-     - 159.37
-     - 101.26
+     - 192.52
+     - 159.33
+     - 101.25
 
 The figures come from one run of the power script (``make power``, which
-runs the sign-off's power check for the activity and then the script once a
-mode) on the previous layout, commit 2ab5d48 with the RTL of bb776fb. The
-sign-off's power check, which adds the same 84 mW to the Liberty figures,
-gives 192.8 mW on that layout in mode A. The fake macros' Liberty charges a
+reads the activity that the sign-off run's power check wrote and runs the
+script once a mode) on the final layout of commit 752b1fe, with the activity of that
+layout's recorded sign-off run. The sign-off's power check, which adds the
+same 84 mW to the Liberty figures, gives 192.7 mW in mode A. The fake macros' Liberty charges a
 fixed energy on every clock edge, about 3 mW a macro at 1.125 GHz whatever
 the access, so the macro rows and every total are estimates. The cells alone
 take 24.7 mW in mode A and 16.6 mW in mode B. Glitches are not counted,
@@ -431,7 +431,7 @@ straight from their ports. The SRAMs take whatever the chains hold, so their
 contents are undefined after shift.
 
 There are eight chains, each within one functional clock domain. The counts
-are those of the previous layout's scan stitch, and they can move by a few
+are those of the final layout's scan stitch, and they can move by a few
 flip-flops with each layout. The test program takes the lengths from the
 hand-off netlist.
 
@@ -512,11 +512,20 @@ Known limits
   models written from the LEF.
 * The kit has no antenna rules, so the block has no antenna check, and the
   sign-off's LVS compares the GDS's pins and nets with the database.
-* On the previous layout, output hold in shift at FF missed by 1.9 ps on two
-  shift outputs (the worst from ``u_regs/port_rdata[31]`` to
-  ``scan_out[7]``). The tester must allow for it until a later layout
-  closes it.
+* Hold in shift at FF misses by 4.2 ps on two equalizer inputs
+  (``eq_data[207]`` and ``eq_data[213]`` into the ingest beat register), so
+  the tester must not move those inputs within that time after a
+  ``scan_clk`` edge. In the functional modes the same paths meet hold by
+  less than 1 ps at FF.
+* The shortest low phase at the clock mux's output is 416.0 ps at SS and
+  431.2 ps at FF on the final netlist, against half the ``clk_a`` period
+  (444.44 ps), because the merge OR falls about 25 ps slower than it rises.
+  Switching adds no shorter pulse.
+* The Liberty views carry no OCV derate, because write_timing_model leaves
+  the SDC's derates out. Against our signed-off timing they are optimistic by
+  up to 34.2 ps (slow), 30.6 ps (typical) and 29.4 ps (fast), so the chip
+  must derate the block's arcs itself. The shift views are read back but not
+  compared with our own timing.
 * The block is signed off only when a release run of the sign-off gives
-  SIGNOFF PASS. The last full run, on the previous layout, left the ``VDD``
-  drop (3.15% against 3%) and that output hold open, so the block is not
-  signed off.
+  SIGNOFF PASS. The release run of commit 752b1fe gave SIGNOFF FAIL on the
+  shift hold above alone (28 checks pass), so the block is not signed off.

@@ -55,7 +55,16 @@ SRAMs' typical-only views and is an estimate until sign-off.
      - 0
      - 0 markers
      - not read yet
+   * - `closure, clean checkout <closure.rst>`_
+     - 752b1fe
+     - GDS from a clean checkout after four ECO rounds, release sign-off
+     - +34.1 (mode_a SS)
+     - 0
+     - -4.2 at FF (two shift inputs)
+     - 0
+     - 0 markers; drc pass
+     - 8,193
 
-Records: `first synthesis <first_synthesis.rst>`_, `first placement
+Records: `closure <closure.rst>`_, `first synthesis <first_synthesis.rst>`_, `first placement
 <first_placement.rst>`_, `mutants <mutants.rst>`_, `first route <first_route.rst>`_,
 `first sign-off <first_signoff.rst>`_, `final layout <final_layout.rst>`_.
