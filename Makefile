@@ -15,7 +15,9 @@ export FLOW_DIR = $(abspath flow)
 # DFFHQx4 has no scan twin, so yosys must map to DFFHQN.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # ORFS copies the SDC into its results folder, so it gets one that sources mode A where it lies.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+# ORFS runs serially: under make ci's jobs, its rule for 1_2_yosys.v and 1_2_yosys.sdc ran yosys
+# twice at once, and one run read the other's half-written mem.json.
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
        WORK_HOME=$(BUILD_DIR) NUM_CORES=$(THREADS) SDC_FILE=$(BUILD_DIR)/synth.sdc DONT_USE_CELLS='$(DONT_USE)'
 ifdef RTL_FILES
 ORFS += RTL_FILES='$(abspath $(RTL_FILES))'
