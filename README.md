@@ -26,7 +26,8 @@ run --release` on the final layout of commit 752b1fe, built from a clean
 checkout) gave **SIGNOFF FAIL**: 28 checks pass, and slack fails on hold in
 shift at FF, by 4.2 ps on two equalizer inputs. The own checks pass but for
 the clock switch on the final netlist, whose shortest low phase at the mux
-output lies below half the `clk_a` period.
+output lies below half the `clk_a` period. Release 1.0 is commit 752b1fe,
+the commit of that release run, and it is not signed off.
 
 The block was rebuilt from a clean checkout with `build/` empty: the flow from
 synthesis through the route, two ECO rounds (mode A, then shift), two more
@@ -76,6 +77,7 @@ SRAMs' typical-only views and the macros' stated power, and are estimates.
 | clock switch on the RTL: shortest pulse at the mux output | 444.44 ps | 444.44 ps, no cell lost or repeated | `make clock-switch`, 752b1fe |
 | clock switch on the final netlist: shortest low phase at the mux output, SS / FF | 444.44 ps | **416.0 / 431.2 ps**, the same in steady running; no cell lost or repeated | `make clock-switch-layout`, final layout |
 | four-state start: control outputs known after reset | all | all | `make four-state`, 752b1fe |
+| hand-off views written and read back | all | all; functional Liberty views within 2.4 ps of our own port timing (no OCV in the views) | `make handoff`, final layout |
 
 Open items, each in `signoff/pending` with its figure and cause:
 
