@@ -128,14 +128,18 @@ early: $(BUILD)/3_place.odb
 	$(SIGNOFF) --early $(BUILD)/3_place.odb --out build/signoff/early -j $(THREADS)
 
 # OWN CHECKS
-# What the signoff command does not measure: the clock switch at random phase and a
-# four-state start from reset.
-.PHONY: clock-switch four-state
+# What the signoff command does not measure: the clock switch at random phase, a four-state
+# start from reset, and clk_a parked high through the rise of test_mode, which must block the
+# scan clock as the specification states.
+.PHONY: clock-switch four-state parked-clock
 clock-switch:
 	python3 tests/clock_switch/run.py
 
 four-state:
 	python3 tests/four_state/run.py
+
+parked-clock:
+	python3 tests/four_state/run.py --parked
 
 # OWN CHECKS OF THE FINAL LAYOUT
 # Scan flush through every chain of the final netlist, and the clock, utilization and SLVT
@@ -147,9 +151,11 @@ scan-flush: $(BUILD)/6_final.odb
 figures: $(BUILD)/6_final.odb
 	DB=$(BUILD_DIR)/6_final.odb LOG_DIR=build/figures python3 scripts/figures.py
 
-# The clock switch at random phase on the final netlist, with the clock path's delays at SS and FF.
+# The clock switch at random phase on the final netlist, with the clock path's delays at SS, TT
+# and FF from the parasitics that the sign-off run extracted.
 clock-switch-layout: $(BUILD)/6_final.odb
-	python3 tests/clock_switch_netlist/run.py --netlist $(BUILD)/6_final.v --odb $(BUILD)/6_final.odb
+	python3 tests/clock_switch_netlist/run.py --netlist $(BUILD)/6_final.v --odb $(BUILD)/6_final.odb \
+	  --parasitics build/signoff/cwr/parasitics
 
 # CONTINUOUS INTEGRATION
 # The function checks and the two own simulations run beside synthesis and placement, and the
@@ -157,7 +163,7 @@ clock-switch-layout: $(BUILD)/6_final.odb
 .PHONY: ci ci-checks
 ci:
 	$(MAKE) --no-print-directory -j 6 --output-sync=target ci-checks FUNCTION_JOBS=6
-ci-checks: function clock-switch four-state flow-checks early check-floorplan goals
+ci-checks: function clock-switch four-state parked-clock flow-checks early check-floorplan goals
 
 # ROUTING
 .PHONY: cts hold grt route eco eco-port eco-fast final
@@ -184,27 +190,27 @@ $(eval $(call hash,route,$(BUILD)/5_1_grt.odb flow/route.tcl flow/corners.tcl fl
 $(BUILD)/5_route.odb: $(BUILD)/route.hash
 	$(call run,route)
 
-# ECO on the routed database: electrical, setup and hold repair in mode A, then hold in shift.
+# ECO on the routed database: electrical, setup and hold repair in mode A at both corners.
 eco_run = MODE=$(1) SDC_FILE=$(abspath constraints/$(1).sdc) ECO_IN=$(BUILD_DIR)/$(2).odb SPEF_IN=$(BUILD_DIR)/$(2).spef \
-  ECO_OUT=$(BUILD_DIR)/$(3).odb SPEF_OUT=$(BUILD_DIR)/$(3).spef $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/$(3).log
-$(eval $(call hash,eco,$(BUILD)/5_route.odb flow/eco.tcl flow/port_margin.tcl flow/corners.tcl flow/routing.tcl constraints/mode_a.sdc constraints/shift.sdc))
-$(BUILD)/5_3_eco_shift.odb: $(BUILD)/eco.hash
-	$(call eco_run,mode_a,5_route,5_2_eco)
-	$(call eco_run,shift,5_2_eco,5_3_eco_shift)
+  ECO_OUT=$(BUILD_DIR)/$(3).odb SPEF_OUT=$(BUILD_DIR)/$(3).spef $(OPENROAD) flow/$(4).tcl 2>&1 | tee $(BUILD)/logs/$(3).log
+$(eval $(call hash,eco,$(BUILD)/5_route.odb flow/eco.tcl flow/port_margin.tcl flow/corners.tcl flow/routing.tcl constraints/mode_a.sdc))
+$(BUILD)/5_2_eco.odb: $(BUILD)/eco.hash
+	$(call eco_run,mode_a,5_route,5_2_eco,eco)
 
-# A last shift round on the ports, with the margin that the two-corner session's reference needs.
-$(eval $(call hash,eco_port,$(BUILD)/5_3_eco_shift.odb flow/eco_port.tcl flow/port_margin.tcl flow/corners.tcl flow/routing.tcl constraints/shift.sdc))
-$(BUILD)/5_4_eco_port.odb: $(BUILD)/eco_port.hash
-	MODE=shift SDC_FILE=$(abspath constraints/shift.sdc) ECO_IN=$(BUILD_DIR)/5_3_eco_shift.odb SPEF_IN=$(BUILD_DIR)/5_3_eco_shift.spef \
-	  ECO_OUT=$(BUILD_DIR)/5_4_eco_port.odb SPEF_OUT=$(BUILD_DIR)/5_4_eco_port.spef \
-	  $(OPENROAD) flow/eco_port.tcl 2>&1 | tee $(BUILD)/logs/5_4_eco_port.log
+# Slow clock leaves split, and shift hold at both corners.
+$(eval $(call hash,eco_port,$(BUILD)/5_2_eco.odb flow/eco_port.tcl flow/port_margin.tcl flow/corners.tcl flow/routing.tcl constraints/shift.sdc))
+$(BUILD)/5_3_eco_port.odb: $(BUILD)/eco_port.hash
+	$(call eco_run,shift,5_2_eco,5_3_eco_port,eco_port)
 
-# And a shift round at FF alone, where the ports count from the register that sign-off takes.
-$(eval $(call hash,eco_fast,$(BUILD)/5_4_eco_port.odb flow/eco_fast.tcl flow/port_margin.tcl flow/routing.tcl constraints/shift.sdc))
+# Hold at FF alone in each mode, as sign-off loads it, then one detailed route of what changed.
+fast_run = MODE=$(1) SDC_FILE=$(abspath constraints/$(1).sdc) ECO_IN=$(BUILD_DIR)/$(2).odb SPEF_IN=$(BUILD_DIR)/5_3_eco_port.spef \
+  ECO_OUT=$(BUILD_DIR)/$(3).odb $(OPENROAD) flow/eco_fast.tcl 2>&1 | tee $(BUILD)/logs/$(3).log
+$(eval $(call hash,eco_fast,$(BUILD)/5_3_eco_port.odb flow/eco_fast.tcl flow/eco_route.tcl flow/port_margin.tcl flow/corners.tcl flow/routing.tcl constraints/mode_a.sdc constraints/mode_b.sdc constraints/shift.sdc))
 $(BUILD)/5_5_eco_fast.odb: $(BUILD)/eco_fast.hash
-	MODE=shift SDC_FILE=$(abspath constraints/shift.sdc) ECO_IN=$(BUILD_DIR)/5_4_eco_port.odb SPEF_IN=$(BUILD_DIR)/5_4_eco_port.spef \
-	  ECO_OUT=$(BUILD_DIR)/5_5_eco_fast.odb SPEF_OUT=$(BUILD_DIR)/5_5_eco_fast.spef \
-	  $(OPENROAD) flow/eco_fast.tcl 2>&1 | tee $(BUILD)/logs/5_5_eco_fast.log
+	$(call fast_run,shift,5_3_eco_port,5_4_fast_shift)
+	$(call fast_run,mode_a,5_4_fast_shift,5_4_fast_mode_a)
+	$(call fast_run,mode_b,5_4_fast_mode_a,5_4_fast_mode_b)
+	$(call eco_run,mode_a,5_4_fast_mode_b,5_5_eco_fast,eco_route)
 
 $(eval $(call hash,final,$(BUILD)/5_5_eco_fast.odb flow/final.tcl))
 $(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(BUILD)/final.hash
@@ -214,8 +220,8 @@ cts: $(BUILD)/4_cts.odb
 hold: $(BUILD)/4_3_hold_shift.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
-eco: $(BUILD)/5_3_eco_shift.odb
-eco-port: $(BUILD)/5_4_eco_port.odb
+eco: $(BUILD)/5_2_eco.odb
+eco-port: $(BUILD)/5_3_eco_port.odb
 eco-fast: $(BUILD)/5_5_eco_fast.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
@@ -227,10 +233,12 @@ include flow/power.mk
 
 # SIGN-OFF OF THE FINAL LAYOUT
 # Every check runs to the end, and the target fails afterwards if one of them failed.
-.PHONY: signoff
-# SIGNOFF_FLAGS may add --record or --release, not both, since a release compares its figures
-# with the record. The drop maps are drawn from the run's voltage files.
-SIGNOFF_FLAGS =
+# make signoff records the run's figures in runs/signoff.csv, and make release then runs the
+# release bars on the same database in a run of its own, since a release compares its figures
+# with the record and refuses --record beside --release. The drop maps are drawn from the
+# run's voltage files.
+.PHONY: signoff release
+SIGNOFF_FLAGS = --record
 signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/cwr -j $(THREADS) || status=1; \
@@ -241,7 +249,11 @@ signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	$(MAKE) --no-print-directory power || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory figures || status=1; \
-	$(MAKE) --no-print-directory clock-switch four-state || status=1; \
+	$(MAKE) --no-print-directory clock-switch four-state parked-clock || status=1; \
 	$(MAKE) --no-print-directory clock-switch-layout || status=1; \
 	DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
+
+release: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	$(SIGNOFF) --release --out build/signoff/release -j $(THREADS)

@@ -6,6 +6,7 @@
     "rtl/cwr_reset_sync.sv",
     "rtl/cwr_reset_release.sv",
     "rtl/cwr_clock_gate.sv",
+    "rtl/cwr_scan_clock_gate.sv",
     "rtl/cwr_test_clock_mux.sv",
     "rtl/cwr_clock_mux.sv",
     "rtl/cwr_sram_store.sv",

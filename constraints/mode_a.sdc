@@ -16,25 +16,18 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MODE
 # Scan is off in the functional modes, so test_mode and scan_en are held low. scan_clk is held too,
-# because it would otherwise reach the clock pin of its own leg gate as an untimed input.
+# because it would otherwise reach its own leg gate as an untimed input.
 set_case_analysis 0 [get_ports {test_mode scan_en scan_clk}]
 
-# Idle clk_b leg
-# clk_sel is static within a mode, so the clk_b leg gate is held off at its enable pin. The select flops keep
-# a constant on clk_sel from reaching the gate, and without this case clk_b would clock the core as well.
-set idle_enable {}
-foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
-    if {![string match u_clock_mux* [get_full_name $gate]]} continue
-    set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
-    set sources [lmap pin [get_fanin -to $clock_pin -startpoints_only -flat] { get_full_name $pin }]
-    if {$sources eq "clk_b"} {
-        lappend idle_enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
-    }
-}
-if {[llength $idle_enable] != 1} {
-    error "u_clock_mux has [llength $idle_enable] gates clocked by clk_b alone, expected one"
-}
-set_case_analysis 0 $idle_enable
+# Idle legs
+# clk_sel is static within a mode, so the clk_b leg's NAND2 is held off at its enable pin. The enable
+# comes from a latch, which stops a case value on clk_sel, and without this case clk_b would clock the
+# core as well. The scan leg's gate pin is held off as test_mode is.
+set_case_analysis 0 [get_pins {u_clock_mux/u_gate_b/u_nand/B u_clock_mux/u_gate_scan/u_nand/B}]
+
+# check_setup traces clocks past case values, so it counted clk_b at every core register as a second
+# clock. The idle leg's clock arc is disabled too. The case above already blocks it, so no timed path changes.
+set_disable_timing -from A -to Y [get_cells u_clock_mux/u_gate_b/u_nand]
 
 # ENVIRONMENT
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

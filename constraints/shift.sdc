@@ -9,21 +9,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MODE
 # Shift puts every register on scan_clk through the clock muxes and takes the resets straight from their ports.
-# The test procedure holds clk_sel and every reset high throughout, since a change there would stop a chain's clock.
-set_case_analysis 1 [get_ports scan_en]
+# The test procedure holds clk_sel and every reset high throughout, since a change there would stop a chain's
+# clock, and parks clk_a and clk_b low, so that their leg latches hold no clock in this mode.
+set_case_analysis 1 [get_ports {test_mode scan_en}]
 set_case_analysis 1 [get_ports {clk_sel clk_rst_n core_rst_n dec_rst_n reg_rst_n}]
-
-# test_mode at 1 holds the scan leg's gate enable at 1, and OpenSTA then passes no rising edge
-# through the gate, which leaves the core tree unclocked and the mean arrival below on the
-# other trees. The flow's own sessions set scan_leg_open, which frees test_mode and holds
-# the clock mux pins that it sets, all but that enable, at the values that it gives them.
-if {[info exists ::scan_leg_open] && $::scan_leg_open} {
-    set_case_analysis 0 [get_pins {u_clock_mux/u_gate_a/u_cell/ENA u_clock_mux/u_gate_b/u_cell/ENA}]
-    set_case_analysis 0 [get_pins {u_dec_clock_mux/u_select/A2 u_reg_clock_mux/u_select/A2}]
-    set_case_analysis 1 [get_pins {u_dec_clock_mux/u_select/B2 u_reg_clock_mux/u_select/B2}]
-} else {
-    set_case_analysis 1 [get_ports test_mode]
-}
+set_case_analysis 0 [get_ports {clk_a clk_b}]
 
 # CAPTURE PATHS OFF
 # With scan_en high an SDFH takes SI alone (its Liberty next state is the inverse of SI), but

@@ -51,6 +51,17 @@ proc latency_range {pins} {
   return [list $earliest $latest $first $last]
 }
 
+# The leg latches launch their enables into the tree as data, and that arrival at the clock
+# pins would count in arrival_max_rise. The report holds the running leg's enable on, and
+# lets it free again afterwards.
+set enables_held {}
+foreach pin {u_clock_mux/u_gate_a/u_nand/B u_clock_mux/u_gate_b/u_nand/B} {
+  if {[sta::pin_sim_logic_value [get_pins $pin]] ni {0 1}} {
+    set_case_analysis 1 [get_pins $pin]
+    lappend enables_held $pin
+  }
+}
+
 dict for {root pins} $tree_sinks {
   lassign [latency_range $pins] earliest latest first last
   if {$last eq ""} {
@@ -64,4 +75,8 @@ dict for {root pins} $tree_sinks {
     lassign [latency_range $macro_pins] earliest latest
     puts [format "  of which %d macro clock pins: %.1f to %.1f ps" [llength $macro_pins] $earliest $latest]
   }
+}
+
+foreach pin $enables_held {
+  unset_case_analysis [get_pins $pin]
 }

@@ -43,6 +43,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ROOT BUFFER AT THE MERGE
+# The merge's rise and fall are balanced for a light load, so it drives one buffer beside it, and the
+# tree starts at that buffer. Left to the tree builder, the merge drove 109 um of wire to a root
+# buffer at the die's centre (13 fF), and its falling edge came about 28 ps after its rising one.
+set merge [$block findInst u_clock_mux/u_merge]
+set core_net [[$merge findITerm Y] getNet]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clkbuf_core_root]
+set merge_net [odb::dbNet_create $block core_clk_merge]
+$merge_net setSigType CLOCK
+$merge setDoNotTouch 0
+[$merge findITerm Y] disconnect
+[$merge findITerm Y] connect $merge_net
+$merge setDoNotTouch 1
+[$root_buffer findITerm A] connect $merge_net
+[$root_buffer findITerm Y] connect $core_net
+lassign [$merge getLocation] merge_x merge_y
+$root_buffer setLocation [expr {$merge_x + [[$merge getMaster] getWidth]}] $merge_y
+$root_buffer setPlacementStatus PLACED
+detailed_placement
+$root_buffer setPlacementStatus FIRM
+lassign [$root_buffer getLocation] root_x root_y
+puts "root buffer at [expr {($root_x - $merge_x) / double([$block getDbUnitsPerMicron])}] um from the merge"
+
 # CLOCK TREE
 # Trees start at the three mux outputs. The legs into the glitch-free mux get none,
 # because a tree there would delay one source and not the other. On the first placement,
@@ -69,6 +92,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 50 \
   -distance_between_buffers 80 \
   -repair_clock_nets
+$root_buffer setDoNotTouch 1
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each SRAM clock pin gets a buffer of its own, driven from the parent of the leaf buffer

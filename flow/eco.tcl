@@ -1,7 +1,6 @@
 read_db $::env(ECO_IN)
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
-set ::scan_leg_open 1
 source $::env(FLOW_DIR)/port_margin.tcl
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/routing.tcl

@@ -2,10 +2,10 @@ read_db $::env(ECO_IN)
 
 # FAST CORNER ALONE
 # With both corners loaded, at_mean_arrival takes a reference register that suits both, and
-# at FF it stood 4.7 ps later than the one that sign-off, with FF alone, takes. Two shift
-# inputs then met hold in the port round and missed by up to 4.7 ps in sign-off. This round
+# at FF it stood 4.7 ps later than the one that sign-off, with FF alone, takes. This round
 # loads FF alone, as sign-off does, so that the ports count from the same register, and keeps
-# the ECO's 6 ps port margin. Setup is not judged in shift.
+# the ECO's 6 ps port margin. It runs once a mode, each session on the last one's database,
+# and the changed nets are routed once at the end (eco_route.tcl). Setup is not judged here.
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/liberty_suppressions.tcl
 foreach vt {LVT RVT SLVT} {
@@ -18,12 +18,24 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64}
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
 set ::clock_tree_built 1
-set ::scan_leg_open 1
 source $::env(FLOW_DIR)/port_margin.tcl
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/routing.tcl
 set block [ord::get_db_block]
+
+# PARASITICS
+# The routed extraction serves every net that still has its wires. A net that an earlier
+# session of this round changed keeps its old extraction, which misses the new pins, and a
+# new net has none. Shift runs first, then mode A and mode B, whose port paths are alike and
+# which find little left to repair, so few nets are judged on stale parasitics.
 read_spef $::env(SPEF_IN)
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+puts "[llength $unrouted] nets without wires"
 puts "$::env(MODE) at FF before the fast round"
 report_worst_slack -min
 report_tns -min
@@ -61,20 +73,7 @@ puts "[dict size $changed] nets to route again"
 global_route -end_incremental -verbose
 global_connect
 
-# DETAILED ROUTE
-detailed_route \
-  -output_drc $::env(BUILD_DIR)/reports/5_5_eco_fast_drc.rpt \
-  -drc_report_iter_step 5 \
-  -droute_end_iter 24 \
-  -verbose 1
 write_db $::env(ECO_OUT)
-
-# REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(SPEF_OUT)
-read_spef $::env(SPEF_OUT)
-puts "$::env(MODE) at FF after the fast round"
-report_worst_slack -max
+puts "$::env(MODE) at FF after hold repair, on estimated wires for the new nets"
 report_worst_slack -min
 report_tns -min
-report_checks -path_delay min -group_path_count 4 -format full_clock_expanded -digits 1

@@ -1,15 +1,11 @@
 read_db $::env(ECO_IN)
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
-set ::scan_leg_open 1
 
 # PORT HOLD MARGIN
-# With both corners loaded, at_mean_arrival takes the register nearest the mean at both, and
-# at FF that pin stood 4.7 ps later than the one that sign-off, with FF alone, takes. Three
-# shift inputs then met hold here and missed by up to 1.9 ps in sign-off. This round asks the
-# ports for the ECO's 6 ps and that offset, rounded up.
+# Shift hold at both corners, with the ECO's 6 ps on every port. The fast round that follows
+# judges the ports again at FF alone, as sign-off does.
 source $::env(FLOW_DIR)/port_margin.tcl
-set port_hold_margin 12
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/routing.tcl
 set block [ord::get_db_block]
@@ -103,7 +99,7 @@ global_connect
 
 # DETAILED ROUTE
 detailed_route \
-  -output_drc $::env(BUILD_DIR)/reports/5_4_eco_port_drc.rpt \
+  -output_drc $::env(BUILD_DIR)/reports/5_3_eco_port_drc.rpt \
   -drc_report_iter_step 5 \
   -droute_end_iter 24 \
   -verbose 1

@@ -4,9 +4,6 @@
 read_db $::env(HOLD_IN)
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
-# In shift the SDC opens the scan leg's gate for the timer (see there), so that the core
-# tree is clocked and counts in the port budgets' mean arrival.
-set ::scan_leg_open 1
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/routing.tcl
 

@@ -22,6 +22,13 @@ foreach {prefix port} {u_clock_mux/ clk_a u_dec_clock_mux/ dec_clk u_reg_clock_m
   }
 }
 
+# The glitch-free mux's gates and merge are sized for equal rise and fall, so repair may not resize them.
+foreach inst [$block getInsts] {
+  if {[string match u_clock_mux/* [$inst getName]] && [regexp {^(NAND|DLL)} [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # SCAN STITCHING
 source $::env(FLOW_DIR)/scan_stitch.tcl
 

@@ -17,9 +17,9 @@ module cwr_clock_mux (
   logic leg_a_on;
   logic leg_b_first;
   logic leg_b_on;
-  logic gated_a;
-  logic gated_b;
-  logic gated_scan;
+  logic gated_a_n;
+  logic gated_b_n;
+  logic gated_scan_n;
 
   // SELECT FLOP CLOCKS
   cwr_test_clock_mux u_select_clock_a (
@@ -78,34 +78,38 @@ module cwr_clock_mux (
   end
 
   // LEG GATES
-  // test_mode acts on the enables directly. A move of test_mode can cut a
-  // pulse, which is why a core reset must follow it.
+  // Each leg is a latch-held NAND2 and the merge a NAND3, so every source passes two
+  // inverting stages and its rise and fall nearly cancel. test_mode clears the clk_a and
+  // clk_b enables and opens the scan leg. A move of test_mode can cut a pulse, which is
+  // why a core reset must follow it. The scan leg has no latch, because scan_clk may be
+  // parked high while test_mode rises and a latch would then keep its old value.
   cwr_clock_gate u_gate_a (
     .clk(clk_a),
+    .latch_clk(select_clk_a),
     .enable(leg_a_on && !test_mode),
-    .test_enable(1'b0),
-    .gated_clk(gated_a)
+    .gated_clk_n(gated_a_n)
   );
 
   cwr_clock_gate u_gate_b (
     .clk(clk_b),
+    .latch_clk(select_clk_b),
     .enable(leg_b_on && !test_mode),
-    .test_enable(1'b0),
-    .gated_clk(gated_b)
+    .gated_clk_n(gated_b_n)
   );
 
-  cwr_clock_gate u_gate_scan (
+  cwr_scan_clock_gate u_gate_scan (
     .clk(scan_clk),
     .enable(test_mode),
-    .test_enable(1'b0),
-    .gated_clk(gated_scan)
+    .gated_clk_n(gated_scan_n)
   );
 
   // MERGE
-  OR3x4_ASAP7_75t_SL u_merge (
-    .A(gated_a),
-    .B(gated_b),
-    .C(gated_scan),
+  // clk_a sets the shortest phase, so it takes pin A, whose rise and fall are closest. The
+  // sizes balance rise and fall for the flow's root buffer beside the merge, about 3 fF.
+  NAND3x1_ASAP7_75t_SL u_merge (
+    .A(gated_a_n),
+    .B(gated_b_n),
+    .C(gated_scan_n),
     .Y(core_clk)
   );
 

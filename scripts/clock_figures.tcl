@@ -58,9 +58,7 @@ if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
 }
 
 # CONSTRAINTS
-# In shift the SDC opens the scan leg's gate for the timer, so that the core tree is clocked.
 set ::clock_tree_built 1
-set ::scan_leg_open 1
 if {[catch {read_sdc $root/constraints/$mode.sdc} message]} {
   stop "cannot read constraints/$mode.sdc: $message"
 }
@@ -184,6 +182,16 @@ foreach line [split $report "\n"] {
 }
 if {[llength $bare]} {
   stop "[llength $bare] clock drivers without parasitics, such as [lrange $bare 0 2]"
+}
+
+# RUNNING LEG
+# The leg latches launch their enables into the tree as data, and that arrival at the clock
+# pins would count in arrival_max_rise. The running leg's enable is held on here, which
+# leaves the clock arrivals alone.
+foreach pin {u_clock_mux/u_gate_a/u_nand/B u_clock_mux/u_gate_b/u_nand/B} {
+  if {[sta::pin_sim_logic_value [get_pins $pin]] ni {0 1}} {
+    set_case_analysis 1 [get_pins $pin]
+  }
 }
 
 # ARRIVALS

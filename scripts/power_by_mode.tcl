@@ -37,10 +37,7 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64}
 }
 
 # CONSTRAINTS
-# In shift the SDC opens the scan leg's gate for the timer, so that the core tree is clocked
-# and gets its clock activity.
 set ::clock_tree_built 1
-set ::scan_leg_open 1
 read_sdc $sdc
 
 # PARASITICS

@@ -98,7 +98,7 @@ module cwr_tb;
   logic clk_b = 1'b0;
   logic dec_clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic scan_clk = 1'b0;
+  logic scan_clk = 1'b0;               // held low outside test
 
   function automatic int seed_value();
     int value = 1;
@@ -135,11 +135,6 @@ module cwr_tb;
   initial begin
     #(0.002 * (1 + (seed * 29) % 1999));
     forever #(half_reg_ps / 1000.0) reg_clk = ~reg_clk;
-  end
-
-  initial begin
-    #0.004;
-    forever #5.0 scan_clk = ~scan_clk;
   end
 
   // PORTS
