@@ -141,10 +141,11 @@ puts "[dict size $macro_buffers] SRAM clock buffers"
 detailed_placement
 
 # CONSTRAINTS ON THE BUILT TREE
-# Port budgets now count from the tree's mean arrival, so the SDC is read again.
+# Port budgets now count from the tree's mean arrival, so the SDC is read again, after the
+# parasitics, since it picks the register nearest that mean when it is read.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_MODE_A)
-estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns

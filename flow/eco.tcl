@@ -1,8 +1,5 @@
 read_db $::env(ECO_IN)
 source $::env(FLOW_DIR)/corners.tcl
-set ::clock_tree_built 1
-source $::env(FLOW_DIR)/port_margin.tcl
-read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/routing.tcl
 set block [ord::get_db_block]
 set mode $::env(MODE)
@@ -12,6 +9,11 @@ set mode $::env(MODE)
 # patches from the database ahead of writing it.
 read_spef -corner slow $::env(SPEF_IN)
 read_spef -corner fast $::env(SPEF_IN)
+# The port budgets count from the register nearest the tree's mean arrival, which the SDC
+# picks when it is read, so the parasitics go in first, as sign-off reads them.
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/port_margin.tcl
+read_sdc $::env(SDC_FILE)
 puts "$mode routed, before the ECO"
 report_worst_slack -max
 report_tns

@@ -17,9 +17,6 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64}
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
-set ::clock_tree_built 1
-source $::env(FLOW_DIR)/port_margin.tcl
-read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/routing.tcl
 set block [ord::get_db_block]
 
@@ -36,6 +33,12 @@ foreach net [$block getNets] {
   }
 }
 puts "[llength $unrouted] nets without wires"
+
+# The port budgets count from the register nearest the tree's mean arrival, which the SDC
+# picks when it is read, so the parasitics go in first, as sign-off reads them.
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/port_margin.tcl
+read_sdc $::env(SDC_FILE)
 puts "$::env(MODE) at FF before the fast round"
 report_worst_slack -min
 report_tns -min

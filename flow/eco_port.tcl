@@ -1,16 +1,18 @@
 read_db $::env(ECO_IN)
 source $::env(FLOW_DIR)/corners.tcl
-set ::clock_tree_built 1
-
-# PORT HOLD MARGIN
-# Shift hold at both corners, with the ECO's 6 ps on every port. The fast round that follows
-# judges the ports again at FF alone, as sign-off does.
-source $::env(FLOW_DIR)/port_margin.tcl
-read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/routing.tcl
 set block [ord::get_db_block]
 read_spef -corner slow $::env(SPEF_IN)
 read_spef -corner fast $::env(SPEF_IN)
+
+# PORT HOLD MARGIN
+# Shift hold at both corners, with the ECO's 6 ps on every port. The fast round that follows
+# judges the ports again at FF alone, as sign-off does.
+# The port budgets count from the register nearest the tree's mean arrival, which the SDC
+# picks when it is read, so the parasitics go in first, as sign-off reads them.
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/port_margin.tcl
+read_sdc $::env(SDC_FILE)
 puts "$::env(MODE) before the port round"
 report_worst_slack -min
 report_tns -min

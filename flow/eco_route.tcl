@@ -1,7 +1,5 @@
 read_db $::env(ECO_IN)
 source $::env(FLOW_DIR)/corners.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/routing.tcl
 set block [ord::get_db_block]
 
@@ -19,6 +17,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(SPEF_OUT)
 read_spef -corner slow $::env(SPEF_OUT)
 read_spef -corner fast $::env(SPEF_OUT)
+# The port budgets count from the register nearest the tree's mean arrival, which the SDC
+# picks when it is read, so the parasitics go in first, as sign-off reads them.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 puts "$::env(MODE) after the fast round"
 report_worst_slack -max
 report_tns

@@ -1,9 +1,12 @@
 read_db $::env(BUILD_DIR)/4_3_hold_shift.odb
 source $::env(FLOW_DIR)/corners.tcl
 
+source $::env(FLOW_DIR)/routing.tcl
+estimate_parasitics -placement
+# The port budgets count from the register nearest the tree's mean arrival, which the SDC
+# picks when it is read, so the parasitics go in first, as sign-off reads them.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_MODE_A)
-source $::env(FLOW_DIR)/routing.tcl
 
 # GLOBAL ROUTE
 # Overflow stops the stage here, ahead of detailed routing.

@@ -3,11 +3,12 @@
 # one session a mode, since a second SDC read into a session adds to the first.
 read_db $::env(HOLD_IN)
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/routing.tcl
+estimate_parasitics -placement
+# The port budgets count from the register nearest the tree's mean arrival, which the SDC
+# picks when it is read, so the parasitics go in first, as sign-off reads them.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(FLOW_DIR)/routing.tcl
-
-estimate_parasitics -placement
 puts "$::env(MODE) before hold repair"
 report_worst_slack -max
 report_worst_slack -min

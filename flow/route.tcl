@@ -1,7 +1,5 @@
 read_db $::env(BUILD_DIR)/5_1_grt.odb
 source $::env(FLOW_DIR)/corners.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC_MODE_A)
 source $::env(FLOW_DIR)/routing.tcl
 
 # DETAILED ROUTE
@@ -32,6 +30,10 @@ puts "detailed route DRC markers: $markers"
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/5_route.spef
 read_spef $::env(BUILD_DIR)/5_route.spef
+# The port budgets count from the register nearest the tree's mean arrival, which the SDC
+# picks when it is read, so the parasitics go in first, as sign-off reads them.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_MODE_A)
 puts "mode_a routed, extracted parasitics"
 report_tns
 report_wns

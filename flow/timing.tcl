@@ -1,9 +1,9 @@
 read_db $::env(TIMING_DB)
 source $::env(FLOW_DIR)/libraries.tcl
-set ::clock_tree_built [info exists ::env(CLOCK_TREE)]
-read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/routing.tcl
 estimate_parasitics -placement
+set ::clock_tree_built [info exists ::env(CLOCK_TREE)]
+read_sdc $::env(SDC_FILE)
 
 # SLOW CORNER
 puts "timing of [file tail $::env(TIMING_DB)] in $::env(MODE) at SS"
