@@ -129,8 +129,8 @@ early: $(BUILD)/3_place.odb
 
 # OWN CHECKS
 # What the signoff command does not measure: the clock switch at random phase, a four-state
-# start from reset, and clk_a parked high through the rise of test_mode, which must block the
-# scan clock as the specification states.
+# start from reset, and clk_a parked high through a switch, which must hold the core clock as
+# the interface specification states.
 .PHONY: clock-switch four-state parked-clock
 clock-switch:
 	python3 tests/clock_switch/run.py

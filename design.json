@@ -30,7 +30,7 @@
     {"port": "clk_b", "period_ns": 1.33333, "target_ns": 1.33333},
     {"port": "dec_clk", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [

@@ -6,7 +6,8 @@ reviewers who had no part in it. Each row below is a fault shown with a worked
 case, and each fix is part of the design as built. Rows R1 to R12 come from
 that review. Rows S1 to S6 come from a second reading of the fixed plan, and
 S7 from the first gate-level runs, and S8 from the first sign-off's crossing
-check. Where a row names a bench run, the run
+check. Rows C1 to C4 come from a review of the NAND-based clock mux as built.
+Where a row names a bench run, the run
 checks the case against the reference model or the port rules of the
 interface specification.
 
@@ -252,3 +253,144 @@ The review also recomputed these and found no fault:
 * the drain of a full frame, 4,046 cycles against 4,180
 * the slot ring at the real symbol rate
 * at most one codeword end per minislot
+
+Clock mux as built
+------------------
+
+The mux was reviewed as written in ``cwr_clock_mux``: latch-held NAND2 legs
+for ``clk_a`` and ``clk_b``, a NAND2 on ``test_mode`` for the scan leg, the
+NAND3 merge with the ``clk_a`` leg on pin A, the leg reset synchronizers and
+the select flops on the AO22 test muxes. We worked the cases on a small
+netlist of the mux and one core flop (yosys, then OpenSTA with the kit's SLVT
+tables at SS and FF and the MODE sections of the three constraint files), and
+on an event model of the select logic with those delays and with flops that
+resolve either way when an input moves inside their sampling window. Neither
+is kept in the repository. The fix of C2 is in the design, and C1 and C3 are
+rules of the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - ``clk_rst_n`` falls while the selected leg runs. The select flops are
+       cleared at once, so the leg's enable falls at a random phase. When it
+       falls between 30.7 ps before and 7.5 ps after a rising edge of
+       ``clk_a`` (the latch's D-to-Q delay and hold time at SS), the latch is
+       still open when the NAND2 sees the edge, and the core tree gets a pulse
+       of 0.6 to 38 ps. In the event model, 157 of 3,000 assertions at random
+       phase did this. The RTL with the kit's cell functions and these delays
+       in Icarus gave high phases of 10.7 to 29.7 ps for ``clk_rst_n``
+       falling 20 to 1 ps ahead of the edge. The zero-delay mux bench cannot show it, and the
+       specification's statement that each output pulse is a whole high
+       phase does not hold at this moment.
+     - minor
+     - No change to the mux removes it, because a clear that reaches a latch
+       at any phase has this window, and the clear must act at once to hold
+       both legs off while the sources are stopped. The interface
+       specification should state the runt pulse and let ``clk_rst_n`` fall
+       only after ``core_rst_n`` has been low for its 40 ns, so that the
+       pulse reaches a core that is already in reset, with its FIFO writes
+       stopped.
+     - clock switch simulation on the layout, with ``clk_rst_n`` falling
+       inside the window before a rising edge of ``clk_a``, ``core_rst_n``
+       low ahead of it
+   * - C2
+     - In shift, both leg latches have no clock. ``check_setup`` on the small
+       netlist with the shift constraints lists
+       ``u_clock_mux/u_gate_a/u_latch/CLK`` and
+       ``u_clock_mux/u_gate_b/u_latch/CLK`` as unclocked, because ``clk_a``
+       and ``clk_b`` are not clocks in that mode. Holding the clock ports, the
+       latch pins or the latch outputs at a constant does not clear it, and
+       sign-off requires ``check_setup`` to be clean in every mode. The plan's
+       statement that no latch is left unclocked holds in ``mode_a`` and
+       ``mode_b`` only.
+     - minor
+     - Each leg latch takes its clock from the leg's select clock
+       (``select_clk_a`` or ``select_clk_b``, the AO22 output that already
+       clocks the leg's select flops), and the NAND2's pin A stays on the
+       source. In shift the latches then run on ``scan_clk`` with their
+       enable at 0. In function they open and close about 21 ps after the
+       source edge at SS. The select flops move the enable after that delay
+       plus their clock-to-output time, so the latch hold stays positive
+       (47.2 ps at SS and 24.9 ps at FF, against 66.9 and 37.5 ps now), and
+       the gating hold at the NAND2 grows from 21.4 and 8.5 ps to 42.7 and
+       21.2 ps. With this change the small netlist has a clean
+       ``check_setup`` in all three modes. The rise of ``test_mode`` then
+       also clears a leg whose source is parked high, while the window of C1
+       grows by the same 21 ps.
+     - sign-off ``constrained`` and gating slack in all three modes; scan
+       shift simulation
+   * - C3
+     - A switch away from a stopped source never ends. With ``clk_a`` stopped
+       low and ``clk_sel`` moved to 1, leg A's select flops see no edge and
+       stay on, and leg B waits for them, so the core clock stays stopped.
+       In a zero-delay run of the RTL with the kit's cell models, the core
+       clock was still stopped 50 ns after the move, with ``leg_a_first`` and
+       ``leg_a_on`` at 1. The integration notes say that ``clk_sel`` may move
+       at any time, and the interface specification bounds the stop at three
+       cycles of each clock. Neither says that the old source must run.
+     - minor
+     - None in the mux, which must see the old leg off before the new one
+       starts. The interface specification should state that both sources
+       run during a switch, and that a core clock lost with its source is
+       recovered with ``clk_rst_n`` and ``core_rst_n``. The stopped leg's
+       reset synchronizer then stays in reset and holds its select flops
+       off, so the other leg starts alone on its fifth rising edge, as the
+       same run showed.
+     - mux bench: one switch with the old source stopped low, then
+       ``clk_rst_n``
+   * - C4
+     - The built pair (NAND2x2 with ``clk_a`` on pin A, NAND3x1 with the
+       ``clk_a`` leg on pin A, driving the BUFx16f root buffer) leaves a
+       rise-fall difference from the ``clk_a`` pin to the merge output of
+       +0.59 ps at SS and +0.19 ps at FF with 0.6 fF of wire, and -0.06 and
+       -0.04 ps with 1.0 fF. It moves by about 1.6 ps per fF at SS. A 50% ``clk_a`` then
+       gives one phase at the mux output that much under 444.44 ps.
+     - minor
+     - None in the cells. Any difference shortens one phase of a 50% source,
+       and pin A on both cells is the best choice, since every other pin
+       pair leaves 1.8 to 7.4 ps at SS. The residual is measured per stage
+       on the routed netlist at SS and FF, and a miss stays on the pending
+       list with its figure.
+     - clock switch simulation on the layout (``make clock-switch-layout``)
+       at SS and FF, residual per stage in its record
+
+Checked and found to hold
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* In the event model, with select flops that resolve within 600 ps, 4,000
+  runs each of four switches at random phase, of 40 moves of ``clk_sel`` at
+  random points and of 60 moves within 2.7 ns never turned both legs on and
+  gave no high or low phase under 444.44 ps. The legs overlapped only when a
+  select flop was allowed about 700 ps to resolve.
+* In function the enable reaches the latch 88 to 97 ps after the rising edge
+  at SS, while the latch is closed. In the small netlist the latch hold is
+  +66.9 ps at SS and +37.5 ps at FF, the gating setup at the NAND2 +369 ps at
+  SS, and the gating hold +21.4 ps at SS and +8.5 ps at FF, before wires.
+* After ``clk_rst_n`` rises, the selected leg starts on the fifth or sixth
+  rising edge of its clock. A leg whose source is stopped stays held by its
+  own reset synchronizer, so the other leg starts alone.
+* With the sources low, ``clk_rst_n`` opens both latches, clears both
+  enables and makes no edge.
+* At power-on with ``scan_clk`` high and ``test_mode`` low, the scan leg's
+  NAND2 stays at 1 and the select clocks stay on their sources.
+* ``test_mode`` rising or falling with each source running, low or parked
+  high behaves as the clock levels in the interface specification state. The
+  AO22 test muxes can give the select flops one extra edge, which changes no
+  state because ``clk_sel`` and the resets are held.
+* In ``mode_a`` and ``mode_b``, case analysis on the idle leg's NAND2 pin B
+  (after its latch) and on the scan leg's NAND2 pin B keeps the idle source
+  and ``scan_clk`` off every core clock pin, and the idle leg's latch and
+  select flops stay clocked by their own source. ``check_setup`` traces
+  clocks past case values, and the disabled A-to-Y arc of the idle leg's
+  NAND2 clears its multiple-clock warning at the core registers while the
+  active leg keeps its gating checks.
+* In ``shift``, ``test_mode`` at 1 on its port is enough. ``scan_clk`` reaches
+  the core clock pins through the scan NAND2 and the merge, and the select
+  and reset flops run on ``scan_clk``.

@@ -595,7 +595,8 @@ Resets
 Each reset port but ``clk_rst_n`` is active low, and its assertion and its
 release both act on the rising edge of the domain's clock, through a two-flop synchronizer, so every
 flip-flop behind it and the ready or valid output that it gates change on the
-same edge. Every clock must run while a reset is low.
+same edge. Every clock must run while a reset is low, except that ``clk_a``
+and ``clk_b`` may also be held low while ``clk_rst_n`` is low.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -607,9 +608,15 @@ same edge. Every clock must run while a reset is low.
    * - ``clk_rst_n``
      - 40 ns
      - Stops the core clock and puts the core in reset at once, so
-       ``eq_ready`` and ``map_ready`` are low from power-on. When it rises the
-       selected leg starts on the fifth or sixth rising edge of its own clock. ``core_rst_n`` must be
-       low while ``clk_rst_n`` is low and for at least 40 ns after it rises.
+       ``eq_ready`` and ``map_ready`` are low from power-on. A fall while the
+       core clock runs can cut the high phase in progress into one runt
+       pulse of a few tens of picoseconds, so ``core_rst_n`` must have been low for at
+       least 40 ns before ``clk_rst_n`` falls, except at power-on, where the
+       two fall together. When ``clk_rst_n`` rises the core clock starts on
+       the fifth or sixth rising edge of the selected clock.
+       ``core_rst_n`` must be low while ``clk_rst_n`` is low and for at
+       least 51 cycles of ``clk_a`` (45.33 ns) or 36 cycles of ``clk_b``
+       (48.00 ns) after it rises, by the selected clock.
    * - ``core_rst_n``
      - 40 ns
      - Clears ingest, the pages, the contexts, the frame store's slot ring,
@@ -636,9 +643,12 @@ same edge. Every clock must run while a reset is low.
 
 The minimum is one figure for all four resets. It covers the two-flop
 synchronizer of the slowest clock that a reset must reach, ``reg_clk`` at
-10 ns, with one period for phase and one of margin. Apart from the rule for
-``clk_rst_n`` above, the resets may be asserted and released in any order and
-at any time. After ``core_rst_n`` or ``dec_rst_n`` the first beat on
+10 ns, with one period for phase and one of margin. The core sees no clock
+edge while ``clk_rst_n`` is low, so at power-on ``core_rst_n`` must outlast
+``clk_rst_n`` by six cycles of the selected clock for the mux to start, plus
+its own 40 ns in cycles of that clock (45 of ``clk_a`` or 30 of ``clk_b``).
+Apart from the rule for ``clk_rst_n`` above, the resets may be asserted and
+released in any order and at any time. After ``core_rst_n`` or ``dec_rst_n`` the first beat on
 ``dec_data`` has ``dec_restart`` high, and the decoder must drop any minislot
 that it has not received in full.
 
@@ -651,10 +661,53 @@ is handled normally.
 Clock select and modes
 ----------------------
 
-``clk_sel`` may move at any time; the core clock stops for at most three
-cycles of each clock while the mux changes legs, and no pulse at its output
-is shorter than half a ``clk_a`` period. Traffic should be paused while
-``clk_sel`` moves, because port timing follows the selected clock.
+After each move ``clk_sel`` must stay put for at least 8 cycles of ``clk_b``
+(10.67 ns). That is the time for the select stages of both legs to settle
+and for the new leg's first pulse, plus one cycle of margin. The core clock
+then stops for at most three cycles of each clock while the mux changes legs.
+No pulse at the mux output is shorter than half a ``clk_a`` period, even when
+``clk_sel`` moves back sooner. Traffic should be paused while ``clk_sel``
+moves, because port timing follows the selected clock.
+
+Both ``clk_a`` and ``clk_b`` must run from a move of ``clk_sel`` until the
+new leg has started. A switch away from a stopped source never completes.
+With ``clk_a`` stopped low and ``clk_sel`` moved to 1, for example, leg A's
+select stages stay on, leg B waits for them, and the core clock stays low. A
+switch to a stopped source leaves the core clock stopped in the same way. A
+core clock lost with its source is recovered with ``core_rst_n`` and then
+``clk_rst_n``, as in the reset table. The stopped leg stays held by its own
+reset synchronizer, and the core clock starts from the other source on the
+fifth or sixth rising edge after ``clk_rst_n`` rises.
+
+The clock sources must keep these levels, because each core leg holds its
+enable in a latch that is open only while its clock is low:
+
+* ``scan_clk`` is held low while ``test_mode`` is 0, and ``test_mode`` moves
+  only while ``scan_clk`` is low.
+* A clock is stopped only while it is low.
+* ``clk_a`` and ``clk_b`` run or are held low while ``clk_rst_n`` is low.
+
+A source parked high does not block the scan clock, because the rise of
+``test_mode`` clears both core legs with ``scan_clk`` low. In function the
+leg of a source parked high keeps its enable until the source
+falls, and so does the core clock's high level. With ``clk_a`` selected and
+parked high, the core sees this:
+
+* A move of ``clk_sel`` to 1 never completes. Leg A's select stages stay on,
+  leg B waits for them, and the core clock stays high.
+* ``core_rst_n`` and then ``clk_rst_n`` clear leg A's select stages, but its
+  latch keeps the enable and the core clock stays high. After ``clk_rst_n``
+  rises, leg B starts on its fifth rising edge, yet the core clock stays high
+  and the core sees no edge, so it stays in reset whatever ``core_rst_n``
+  does.
+* When ``clk_a`` falls, leg A's enable clears and the core clock follows
+  ``clk_b`` from that moment. If ``clk_b`` is low then, the first low phase
+  runs from the fall of ``clk_a`` to the next rise of ``clk_b`` and can be
+  any length up to half a ``clk_b`` period. If ``core_rst_n`` was already
+  released, the core leaves reset two edges later.
+
+To recover, ``core_rst_n`` is held low while the parked source is brought
+low, and ``clk_rst_n`` is then applied as for a lost clock.
 
 In scan mode (``test_mode`` 1) every flip-flop runs on ``scan_clk``, the
 domain resets are taken straight from their ports, and ``clk_sel``, ``core_rst_n``,

@@ -60,8 +60,9 @@ Units and pipeline
 
 Each unit is one module in a file of the same name. SRAMs, clock gates and
 synchronizers sit behind wrappers (``cwr_sram_store``, ``cwr_sram_map``,
-``cwr_sram_profile``, ``cwr_regfile``, ``cwr_clock_gate``, ``cwr_sync``,
-``cwr_reset_sync``, ``cwr_reset_release``), and kit cells appear only inside the clock wrappers.
+``cwr_sram_profile``, ``cwr_regfile``, ``cwr_clock_gate``,
+``cwr_scan_clock_gate``, ``cwr_sync``, ``cwr_reset_sync``,
+``cwr_reset_release``), and kit cells appear only inside the clock wrappers.
 
 .. list-table::
    :header-rows: 1
@@ -391,29 +392,42 @@ Clock mux
 ~~~~~~~~~
 
 ``cwr_clock_mux`` has three legs, for ``clk_a``, ``clk_b`` and ``scan_clk``.
-Each leg is one SLVT clock gating cell (``cwr_clock_gate``), and the three
-gated clocks meet in one SLVT OR. Nothing else is on the path from a clock
-port to the core tree.
+Every source passes two inverting SLVT stages on its way to the core tree: a
+NAND2 of the clock and its leg's enable, and one NAND3 (``u_merge``) that
+takes the three inverted gated clocks. Nothing else is on the path from a
+clock port to the core tree.
 
-* The ``clk_a`` and ``clk_b`` legs are enabled by select flops, a two-flop
-  synchronizer of ``clk_sel`` on the leg's clock (0 selects
+* The ``clk_a`` and ``clk_b`` legs (``cwr_clock_gate``) hold their enable in
+  a latch that is transparent while the leg's select clock is low. The
+  enable thus moves only between pulses, and each pulse at the output is a
+  whole high phase of one source. With 50% duty sources the shortest is half
+  a ``clk_a`` period.
+* Each leg has a select clock (``select_clk_a``, ``select_clk_b``) from a
+  small test mux (``cwr_test_clock_mux``) off the main clock path. It is the
+  source, about 21 ps later at SS, in function and ``scan_clk`` in shift. It
+  clocks the leg's latch, select flops and reset synchronizer, so in shift
+  the whole mux runs on ``scan_clk`` and no latch is left without a clock in
+  any mode. The NAND2 takes the source itself. The select flops move the
+  enable on the same late clock, so it still reaches the latch after the
+  latch has closed.
+* The scan leg (``cwr_scan_clock_gate``) is a NAND2 driven by ``test_mode``
+  directly, without a latch, because a latch cannot clear while its clock is
+  parked high.
+* The ``clk_a`` and ``clk_b`` legs are enabled by select flops, two stages
+  that synchronize ``clk_sel`` on the leg's select clock (0 selects
   ``clk_a``).
-* The legs are cross-coupled. A leg turns on only after it has seen, through
-  its synchronizer, that the other leg's enable is off. One leg is thus off
-  before the other starts.
-* The gating cell's latch lets an enable change only while its clock is low,
-  and each pulse at the output is a whole high phase of one source. With
-  50% duty sources the shortest is half a ``clk_a`` period.
-* ``test_mode`` enables the scan leg and forces the other two off.
-* ``clk_rst_n`` clears a two-flop reset synchronizer on each leg's select
-  clock, and each synchronizer clears its leg's select flops at once, so both
-  legs are off from the first instant of the reset. On release the selected
-  leg starts on the fifth rising edge of its clock, after two in the
-  synchronizer and two in the select flops (the sixth if the synchronizer's
-  first stage misses its recovery time). The raw reset thus reaches only synchronizer chains.
-* The select flops are clocked through small separate test muxes, off
-  the main clock path. In shift they run on ``scan_clk`` like the rest of the
-  design.
+* The legs are cross-coupled. Each stage of a leg turns on only while both
+  select stages of the other leg are seen off, so one leg is off before the
+  other starts, even when ``clk_sel`` moves back during a switch.
+* ``test_mode`` opens the scan leg and forces the latch inputs of the other
+  two to 0. The select clocks turn to ``scan_clk`` at the same moment, so
+  both latches open while ``scan_clk`` is low and clear, even with a source
+  parked high.
+* ``clk_rst_n`` clears a two-flop reset synchronizer (``cwr_reset_release``)
+  on each leg's select clock, and each synchronizer clears its leg's select
+  flops at once. The raw reset reaches only these synchronizers.
+* ``clk_a`` takes the merge's pin A, whose rise and fall are the closest
+  pair, because only the ``clk_a`` path sets the shortest pulse.
 
 ``scan_clk`` is a leg of the glitch-free mux rather than a test mux ahead of
 it. A test mux in series would put a third cell on the functional clock path
@@ -421,10 +435,86 @@ and break the insertion budget. As a leg, it costs the functional path
 nothing. ``dec_clk`` and ``reg_clk`` each pass one test mux
 (``cwr_test_clock_mux``) at the port.
 
+When ``clk_rst_n`` rises, the selected leg needs these rising edges of its
+own clock before the core clock starts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - event
+   * - 1
+     - first stage of the leg's reset synchronizer set
+   * - 2
+     - reset synchronizer released
+   * - 3
+     - first select stage on
+   * - 4
+     - second select stage on, and the latch takes the enable in the low
+       phase that follows
+   * - 5
+     - first rising edge of the core clock
+
+The first stage of the reset synchronizer can miss its recovery time, so the
+core clock starts on the fifth or sixth rising edge after the release. We
+take six periods as the mux's start-up time, 5.33 ns with ``clk_a`` and
+8.00 ns with ``clk_b``.
+
+After a move of ``clk_sel``, the old leg's first stage turns off on the first
+or second edge of its clock (one edge may fall inside the move's setup
+window) and its second stage on the next, within three cycles of the old
+clock. The new leg's first stage then sees both stages off on the first or
+second edge of its clock, and its second stage turns on at the next, within
+three cycles of the new clock. The select stages of both legs have settled
+within three cycles of each clock, at most six cycles of ``clk_b``, the slower
+one (8.0 ns), and the new leg's first pulse follows one cycle later. With one
+cycle of margin, ``clk_sel`` must stay put for at least 8 cycles of ``clk_b``
+(10.67 ns) after every move, which lets each switch finish before the next
+begins. A move back within that time still cannot turn both legs on.
+
+``clk_rst_n`` clears the select flops at once, at any phase of the running
+leg. When it falls between about 30 ps before and 29 ps after a rising edge
+of the source at SS (the latch's delay and hold time, plus the 21 ps by which
+the select clock trails the source), the latch is still open as the NAND2
+passes the edge, and the core tree gets a runt pulse. The design review gives
+0.6 to 38 ps for the runt before the latches moved to the select clocks
+(section "Clock mux as built"). No change to the mux removes this window,
+because the clear must act at once to hold both legs off while a source may
+be stopped. The runt is made harmless by order instead, and the interface
+specification requires the core to be in reset before ``clk_rst_n`` falls.
+
+Clock levels
+~~~~~~~~~~~~
+
+A latch-held enable changes only while its latch clock is low, and a select
+flop moves only on a rising edge of its clock. The interface specification
+states the levels that the sources must keep for this (section "Clock select
+and modes") and what the core sees when they do not. The mechanisms are
+these:
+
+* A switch needs both sources to run. A stopped old source leaves its select
+  stages on and the new leg waits for them, and a stopped new source never
+  sets its own stages. Either way the core clock stays stopped.
+* ``clk_rst_n`` brings the core clock back when a source has stopped low,
+  because the stopped leg's reset synchronizer then holds its select flops
+  off and the other leg starts alone.
+* In function a source parked high keeps its latch closed, so its enable and
+  the high level at the merge output stay until the source falls.
+  ``clk_rst_n`` clears the leg's select flops but not its latch.
+
 The clock switch is simulated with 200 switches each way at random phase,
 with traffic paused. The simulation checks every pulse at the mux output
 against the pulse rule of the interface specification, and checks that no
-cell is lost or repeated.
+cell is lost or repeated. It also moves ``clk_sel`` back at random times
+within the hold time and checks that the two legs are never on together. The
+mux bench further switches away from ``clk_a`` stopped low and recovers with
+``clk_rst_n``, and asserts ``clk_rst_n`` at random phase and just after rising
+edges of the running source, each time after ``core_rst_n``. It accepts a
+runt only while the core is in reset, but at zero delay the runt does not
+occur, so that check is not exercised on the RTL. The parked-clock run parks
+``clk_a`` high in function and passes only when the core sees what the
+interface specification states.
 
 Clock tree
 ~~~~~~~~~~
@@ -519,15 +609,39 @@ power-on the core flops start from any value while the core clock is still
 stopped, and a ready built from them could accept a beat before any reset had
 acted (the gate-level bench from random starts showed this). Both stages of
 the core synchronizer are therefore set asynchronously by ``clk_rst_n``, so
-``eq_ready`` and ``map_ready`` are low from power-on. For the release
-``core_rst_n`` must be low while ``clk_rst_n`` is low and for at least 40 ns
-after it rises. The selected leg starts on the fifth rising edge of its clock
-(the sixth if the first synchronizer stage misses its recovery time), within
-8.0 ns in mode B, and the core then sees a reset of more than 30 ns. The register domain and the FIFO's read side
-also synchronize the ``core_rst_n`` port on their clocks, and they see the
-core reset while the core clock is still stopped. ``clk_rst_n`` is meant for
-power-on, where all four resets are asserted together and ``clk_rst_n`` is
-released first.
+``eq_ready`` and ``map_ready`` are low from power-on.
+
+The core sees no clock edge while ``clk_rst_n`` is asserted, so the time that
+``core_rst_n`` spends low before ``clk_rst_n`` rises does not count towards its
+own minimum. ``core_rst_n`` must be asserted while ``clk_rst_n`` is, and it
+must stay asserted after ``clk_rst_n`` rises for the mux's start-up time (six
+cycles, see "Clock mux") plus its own 40 ns, counted in cycles of the selected
+clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - selected clock
+     - start-up
+     - own minimum
+     - ``core_rst_n`` after ``clk_rst_n``
+   * - ``clk_a``
+     - 6 cycles
+     - 45 cycles
+     - 51 cycles, 45.33 ns
+   * - ``clk_b``
+     - 6 cycles
+     - 30 cycles
+     - 36 cycles, 48.00 ns
+
+The core then takes its reset on at least 45 edges of ``clk_a`` or 30 of
+``clk_b``, plus the two of its synchronizer. The register domain and the
+FIFO's read side also synchronize the ``core_rst_n`` port on their clocks,
+and they see the core reset while the core clock is still stopped.
+``clk_rst_n`` is meant for power-on, where all four resets are asserted
+together and ``clk_rst_n`` is released first, and for the recovery of a core
+clock lost with its source.
 
 Output FIFO across a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -908,9 +1022,9 @@ Clock insertion
 
    * - part
      - delay
-   * - gating cell and OR of the selected leg, SLVT
+   * - NAND2 of the selected leg and NAND3 merge, SLVT
      - about 90 ps
-   * - tree from the OR to the farthest sink, about 370 um away
+   * - tree from the merge to the farthest sink, about 370 um away
      - at most 240 ps
    * - total
      - 330 ps, 347 ps with the 5% late derate

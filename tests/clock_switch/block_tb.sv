@@ -29,7 +29,6 @@ module block_tb;
   localparam real HALF_B = 666.665;
   localparam real HALF_DEC = 500.0;
   localparam real HALF_REG = 5000.0;
-  localparam real HALF_SCAN = 5000.0;
   localparam real PERIOD_A = 2.0 * HALF_A;
   localparam real PERIOD_B = 2.0 * HALF_B;
   localparam real DRIVE = 100.0;        // inputs change this long after their clock edge
@@ -41,8 +40,15 @@ module block_tb;
   localparam int MOVES_MAX = 300;       // clk_sel moves before a frame, at most
   localparam real DWELL_MAX = 16000.0;
 
+  // POWER-ON
+  localparam real RESET_LOW = 40000.0;
+  localparam int START_CYCLES = 6;
+  localparam int CORE_RESET_A = 45;     // core_rst_n's own 40 ns in cycles of clk_a
+  localparam int CORE_RESET_B = 30;
+  localparam int SYNC_STAGES = 2;
+
   int seed_state = 1;
-  string case_dir = "build/checks/clock_switch/case/";
+  string case_dir = "build/checks/clock_switch/case_a/";
 
   logic clk_a = 1'b0;
   logic clk_b = 1'b0;
@@ -64,6 +70,8 @@ module block_tb;
   realtime fall_a = -1.0;
   realtime rise_b = -1.0;
   realtime fall_b = -1.0;
+  int rises_a = 0;
+  int rises_b = 0;
 
   initial begin
     void'($value$plusargs("seed=%d", seed_state));
@@ -72,6 +80,7 @@ module block_tb;
     forever begin
       clk_a = 1'b1;
       rise_a = $realtime;
+      rises_a++;
       #(HALF_A);
       clk_a = 1'b0;
       fall_a = $realtime;
@@ -85,6 +94,7 @@ module block_tb;
     forever begin
       clk_b = 1'b1;
       rise_b = $realtime;
+      rises_b++;
       #(HALF_B);
       clk_b = 1'b0;
       fall_b = $realtime;
@@ -108,12 +118,11 @@ module block_tb;
     forever #(HALF_REG) reg_clk = ~reg_clk;
   end
 
-  initial
-    forever #(HALF_SCAN) scan_clk = ~scan_clk;
+  // scan_clk stays low, because test_mode is 0 throughout.
 
   // PORTS
   logic clk_sel = 1'b0;
-  logic clk_rst_n = 1'b0;
+  logic clk_rst_n = 1'b1;               // falls at 0.5 ps, so that its asynchronous clears see an edge
   logic core_rst_n = 1'b0;
   logic dec_rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
@@ -285,6 +294,37 @@ module block_tb;
         shortest_high = $realtime - out_rise;
     end
     out_fall = $realtime;
+  end
+
+  // LEGS
+  // The select stages and the latched enables of the two core legs are never on together.
+  always @(dut.u_clock_mux.leg_a_on or dut.u_clock_mux.leg_b_on or dut.u_clock_mux.u_gate_a.enable_held
+           or dut.u_clock_mux.u_gate_b.enable_held) begin
+    if (judging && (dut.u_clock_mux.leg_a_on && dut.u_clock_mux.leg_b_on
+                    || dut.u_clock_mux.u_gate_a.enable_held && dut.u_clock_mux.u_gate_b.enable_held))
+      fail("both core legs are on");
+  end
+
+  // POWER-ON RESET
+  // From the release of clk_rst_n until the core leaves reset, count the source edges before
+  // the first core clock edge and the core clock edges that the core takes in reset.
+  bit powering = 1'b0;
+  int first_edge = 0;
+  int reset_edges = 0;
+  int rises_at_release = 0;
+
+  always @(posedge mux_clock) begin
+    if (powering) begin
+      if (first_edge == 0)
+        first_edge = (clk_sel ? rises_b : rises_a) - rises_at_release;
+      if (dut.core_reset) begin
+        reset_edges++;
+        if (eq_ready || map_ready)
+          fail("eq_ready or map_ready is high while the core is in reset");
+      end else begin
+        powering = 1'b0;
+      end
+    end
   end
 
   // REGISTER PORT
@@ -462,18 +502,49 @@ module block_tb;
   endtask
 
   // SEQUENCE
+  int start_select = 0;
+  real core_after;
+  int minimum_edges;
+
+  initial
+    #(0.5) clk_rst_n = 1'b0;
+
   initial begin
     bit page_sent [0:FRAMES_MAX-1];
     wait (loaded);
 
-    #(50000.0 + random_ps(1000.0));
+    // All four resets are asserted together, and clk_rst_n is held for its minimum. core_rst_n
+    // ends exactly the stated number of cycles of the selected clock after clk_rst_n.
+    void'($value$plusargs("clk_sel=%d", start_select));
+    clk_sel = start_select[0];
+    if ($value$plusargs("core_after_ps=%f", core_after))
+      $display("core_rst_n released %0.3f ps after clk_rst_n, by the plusarg", core_after);
+    else
+      core_after = (START_CYCLES + (clk_sel ? CORE_RESET_B : CORE_RESET_A)) * (clk_sel ? PERIOD_B : PERIOD_A);
+    #(RESET_LOW + random_ps(PERIOD_B));
+    rises_at_release = clk_sel ? rises_b : rises_a;
     clk_rst_n = 1'b1;
-    #(30000.0);
-    dec_rst_n = 1'b1;
-    reg_rst_n = 1'b1;
-    #(30000.0);
-    core_rst_n = 1'b1;
+    powering = 1'b1;
     judging = 1'b1;
+    fork
+      begin
+        #(10000.0);
+        dec_rst_n = 1'b1;
+        reg_rst_n = 1'b1;
+      end
+      begin
+        #(core_after);
+        core_rst_n = 1'b1;
+      end
+    join
+    wait (!powering);
+    minimum_edges = (clk_sel ? CORE_RESET_B : CORE_RESET_A) + SYNC_STAGES;
+    $display("power-on in mode %s: core_rst_n released %0.3f ps after clk_rst_n, core clock from rising edge %0d of %s, %0d core edges in reset (at least %0d)",
+             clk_sel ? "B" : "A", core_after, first_edge, clk_sel ? "clk_b" : "clk_a", reset_edges, minimum_edges);
+    if (first_edge < 5 || first_edge > START_CYCLES)
+      fail($sformatf("the core clock starts on rising edge %0d after clk_rst_n", first_edge));
+    if (reset_edges < minimum_edges)
+      fail($sformatf("the core took its reset on %0d clock edges, fewer than %0d", reset_edges, minimum_edges));
     run_ops(1'b1);
 
     for (int f = 0; f < frame_count; f++)

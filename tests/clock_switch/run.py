@@ -14,7 +14,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 BUILD = os.path.join(ROOT, "build", "checks", "clock_switch")
 KIT_MODELS = ("asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
               "asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v")
-MUX_FILES = ("rtl/cwr_test_clock_mux.sv", "rtl/cwr_clock_gate.sv", "rtl/cwr_reset_release.sv", "rtl/cwr_clock_mux.sv")
+MUX_FILES = ("rtl/cwr_test_clock_mux.sv", "rtl/cwr_clock_gate.sv", "rtl/cwr_scan_clock_gate.sv", "rtl/cwr_reset_release.sv",
+             "rtl/cwr_clock_mux.sv")
 THREADS = 4
 K = 7
 BLOCK_RANGE = (4, 12)
@@ -81,17 +82,25 @@ def kit_models():
 
 
 # MUX ALONE
-def mux_alone(models, seed):
+def mux_alone(models, seed, mux, core_lead):
+    files = [os.path.join(ROOT, name) for name in MUX_FILES]
+    if mux:
+        if not os.path.isfile(mux):
+            raise CheckError("mux file %s is missing" % mux)
+        files = [os.path.abspath(mux) if name.endswith("cwr_clock_mux.sv") else name for name in files]
+        print("mux: simulating %s in place of rtl/cwr_clock_mux.sv" % mux)
     image = os.path.join(BUILD, "mux_tb.vvp")
-    run(["iverilog", "-g2012", "-o", image, "-s", "mux_tb", os.path.join(HERE, "mux_tb.sv"),
-         *[os.path.join(ROOT, name) for name in MUX_FILES], *models],
+    run(["iverilog", "-g2012", "-o", image, "-s", "mux_tb", os.path.join(HERE, "mux_tb.sv"), *files, *models],
         os.path.join(BUILD, "mux_compile.log"), 120)
+    command = ["vvp", "-n", image, "+seed=%d" % seed]
+    if core_lead is not None:
+        command.append("+core_lead_ps=%f" % core_lead)
     log = os.path.join(BUILD, "mux_run.log")
-    return verdict(run(["vvp", "-n", image, "+seed=%d" % seed], log, 300), "MUX", log)
+    return verdict(run(command, log, 300), "MUX", log)
 
 
 # WHOLE BLOCK
-def write_case(seed, frames):
+def write_case(seed, frames, name):
     sys.dont_write_bytecode = True
     sys.path.insert(0, os.path.join(ROOT, "tests", "cases"))
     import gen_cases
@@ -102,16 +111,17 @@ def write_case(seed, frames):
     for frame_entries in entries:
         case.add_frame(len(frame_entries), frame_entries)
     case.finish()
-    folder = os.path.join(BUILD, "case")
+    folder = os.path.join(BUILD, name)
     case.write_files(folder)
     return folder + "/"
 
 
-def whole_block(models, seed, frames):
-    case = write_case(seed, frames)
+def build_block(models, mux):
     with open(os.path.join(ROOT, "design.json")) as text:
         design = json.load(text)
     sources = [os.path.join(ROOT, name) for name in design["files"]]
+    if mux:
+        sources = [os.path.abspath(mux) if name.endswith("cwr_clock_mux.sv") else name for name in sources]
     macros = sorted(glob.glob(os.path.join(ROOT, "tb", "macros", "*.v")))
     if not macros:
         raise CheckError("no macro models in tb/macros")
@@ -122,9 +132,18 @@ def whole_block(models, seed, frames):
          "--top-module", "block_tb", "--Mdir", objects, "-o", "block_tb",
          *sources, *macros, *models, os.path.join(HERE, "block_tb.sv")],
         os.path.join(BUILD, "block_compile.log"), 900)
-    log = os.path.join(BUILD, "block_run.log")
-    return verdict(run([os.path.join(objects, "block_tb"), "+seed=%d" % seed, "+case=%s" % case], log, 300),
-                   "BLOCK", log)
+    return os.path.join(objects, "block_tb")
+
+
+# The long run starts on clk_a, and a short one starts on clk_b to cover the other power-on length.
+def whole_block(binary, seed, frames, select, core_after):
+    name = "case_%s" % "ab"[select]
+    case = write_case(seed, frames, name)
+    command = [binary, "+seed=%d" % seed, "+case=%s" % case, "+clk_sel=%d" % select]
+    if core_after is not None:
+        command.append("+core_after_ps=%f" % core_after)
+    log = os.path.join(BUILD, "block_run_%s.log" % "ab"[select])
+    return verdict(run(command, log, 300), "BLOCK", log)
 
 
 def main():
@@ -132,6 +151,12 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--frames", type=int, default=240, help="frames of the whole-block part")
     parser.add_argument("--only", choices=("mux", "block"), help="run one part")
+    parser.add_argument("--mux", help="a copy of the clock mux to simulate instead")
+    parser.add_argument("--frames-b", type=int, default=12, help="frames of the whole-block run that starts on clk_b")
+    parser.add_argument("--core-after-ps", type=float,
+                        help="release core_rst_n this long after clk_rst_n at power-on instead of the stated time")
+    parser.add_argument("--core-lead-ps", type=float,
+                        help="assert core_rst_n this long ahead of clk_rst_n in the mux part instead of 40 ns")
     arguments = parser.parse_args()
     os.makedirs(BUILD, exist_ok=True)
     try:
@@ -139,14 +164,16 @@ def main():
 
         if arguments.only != "block":
             start = time.time()
-            for line in mux_alone(models, arguments.seed):
+            for line in mux_alone(models, arguments.seed, arguments.mux, arguments.core_lead_ps):
                 print("mux: " + line)
             print("mux: passed in %.1f s" % (time.time() - start))
 
         if arguments.only != "mux":
             start = time.time()
-            for line in whole_block(models, arguments.seed, arguments.frames):
-                print("block: " + line)
+            binary = build_block(models, arguments.mux)
+            for select, frames in ((0, arguments.frames), (1, arguments.frames_b)):
+                for line in whole_block(binary, arguments.seed, frames, select, arguments.core_after_ps):
+                    print("block %s: %s" % ("AB"[select], line))
             print("block: passed in %.1f s, build included" % (time.time() - start))
     except Exception as error:
         print("CLOCK SWITCH FAIL: %s" % error)

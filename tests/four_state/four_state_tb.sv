@@ -30,9 +30,9 @@ module four_state_tb;
   localparam real HALF_B = 666.665;
   localparam real HALF_DEC = 500.0;
   localparam real HALF_REG = 5000.0;
-  localparam real HALF_SCAN = 5000.0;
   localparam real DRIVE = 100.0;
   localparam real IDLE = 2.0e6;         // checked with no traffic after the resets
+  localparam int CORE_AFTER_CYCLES = 51;  // core_rst_n after clk_rst_n, in cycles of clk_a
 
   int seed_state = 1;
   string case_dir = "build/checks/four_state/case/";
@@ -71,10 +71,7 @@ module four_state_tb;
     forever #(HALF_REG) reg_clk = ~reg_clk;
   end
 
-  initial begin
-    #(4.0 + random_ps(2.0 * HALF_SCAN));
-    forever #(HALF_SCAN) scan_clk = ~scan_clk;
-  end
+  // scan_clk stays low, because test_mode is 0 throughout.
 
   // PORTS
   logic clk_sel = 1'b0;
@@ -412,16 +409,20 @@ module four_state_tb;
   // SEQUENCE
   realtime release_time [0:3];
 
-  // Resets in the order of the interface specification: the clock mux first, the core 50 ns
-  // later, then the decoder and register ports.
+  // Resets in the order of the interface specification: the clock mux first, the core exactly
+  // the stated time later, then the decoder and register ports.
+  real core_after = CORE_AFTER_CYCLES * 2.0 * HALF_A;
+
   initial begin
     int index;
     logic [31:0] rdata;
     index = 0;
+    if ($value$plusargs("core_after_ps=%f", core_after))
+      $display("core_rst_n released %0.3f ps after clk_rst_n, by the plusarg", core_after);
     #(50000.0 + random_ps(1000.0));
     clk_rst_n = 1'b1;
     release_time[0] = $realtime;
-    #(50000.0);
+    #(core_after);
     core_rst_n = 1'b1;
     release_time[1] = $realtime;
     judge_core = 1'b1;

@@ -109,28 +109,83 @@ def write_case(seed):
     return folder + "/"
 
 
+# PARKED SOURCE
+# clk_a is parked high in function and clk_sel moves away from it, which the specification states
+# holds the core clock high through clk_rst_n until clk_a falls. The run passes only when that
+# failure is seen, beside the rise of test_mode with clk_a stopped low and high, which must not
+# show it.
+def parked(plain, macros, models, seed):
+    image = os.path.join(BUILD, "parked_tb.vvp")
+    run(["iverilog", "-g2012", "-o", image, "-s", "parked_tb", os.path.join(HERE, "parked_tb.sv"),
+         plain, *macros, *models], os.path.join(BUILD, "parked_compile.log"), 300)
+    log = os.path.join(BUILD, "parked_run.log")
+    lines = run(["vvp", "-n", image, "+seed=%d" % seed], log, 300).splitlines()
+    for line in lines:
+        if not line.startswith(("PARKED", "VCD", "WARNING")) and "$finish" not in line:
+            print(line)
+    failures = [line for line in lines if line.startswith("PARKED FAIL")]
+    if failures:
+        raise CheckError("%s (log %s)" % (failures[0][len("PARKED FAIL: "):], log))
+    passes = [line for line in lines if line.startswith("PARKED PASS")]
+    if not passes:
+        raise CheckError("the bench ended without a verdict (log %s)" % log)
+    print(passes[0][len("PARKED PASS: "):])
+
+
 def main():
     parser = argparse.ArgumentParser(description="Four-state simulation of the control outputs after reset.")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--parked", action="store_true",
+                        help="instead, park clk_a high in function and expect the core clock held high until it falls")
+    parser.add_argument("--mux", help="a copy of the clock mux to build in place of rtl/cwr_clock_mux.sv")
+    parser.add_argument("--core-after-ps", type=float,
+                        help="release core_rst_n this long after clk_rst_n instead of the stated time")
     arguments = parser.parse_args()
+
+    # The parked run has a folder of its own, because make ci runs it beside the four-state run.
+    global BUILD
+    if arguments.parked:
+        BUILD = BUILD + "_parked"
     os.makedirs(BUILD, exist_ok=True)
     start = time.time()
+    word = "PARKED CLOCK" if arguments.parked else "FOUR STATE"
     try:
         with open(os.path.join(ROOT, "design.json")) as text:
             design = json.load(text)
+        if arguments.mux:
+            if not os.path.isfile(arguments.mux):
+                raise CheckError("mux file %s is missing" % arguments.mux)
+            design["files"] = [os.path.abspath(arguments.mux) if name.endswith("cwr_clock_mux.sv") else name
+                               for name in design["files"]]
+            print("building %s in place of rtl/cwr_clock_mux.sv" % arguments.mux)
         macros = sorted(glob.glob(os.path.join(ROOT, "tb", "macros", "*.v")))
         if not macros:
             raise CheckError("no macro models in tb/macros")
         models = kit_models()
         plain = plain_verilog(design, macros)
+        if arguments.parked:
+            parked(plain, macros, models, arguments.seed)
+            print("%s PASS in %.1f s" % (word, time.time() - start))
+            return 0
         case = write_case(arguments.seed)
 
         image = os.path.join(BUILD, "four_state_tb.vvp")
         run(["iverilog", "-g2012", "-o", image, "-s", "four_state_tb", os.path.join(HERE, "four_state_tb.sv"),
              plain, *macros, *models], os.path.join(BUILD, "compile.log"), 300)
         log = os.path.join(BUILD, "run.log")
-        output = run(["vvp", "-n", image, "+seed=%d" % arguments.seed, "+case=%s" % case], log, 900)
+        command = ["vvp", "-n", image, "+seed=%d" % arguments.seed, "+case=%s" % case]
+        if arguments.core_after_ps is not None:
+            command.append("+core_after_ps=%f" % arguments.core_after_ps)
+        output = run(command, log, 900)
         lines = output.splitlines()
+
+        # Icarus reports a failed immediate assertion of the RTL, an unknown condition included,
+        # as an ERROR line and runs on.
+        assertions = [index for index, line in enumerate(lines) if line.startswith("ERROR:")]
+        if assertions:
+            first = assertions[0]
+            raise CheckError("%d RTL assertions failed, the first at %s %s (log %s)" % (
+                len(assertions), lines[first].split()[1], " ".join(lines[first + 1].split()[:2]), log))
         failures = [line for line in lines if line.startswith("FOUR STATE FAIL")]
         if failures:
             for line in lines:
@@ -143,7 +198,7 @@ def main():
             if not line.startswith(("FOUR STATE", "WARNING")) and "$finish" not in line:
                 print(line)
     except Exception as error:
-        print("FOUR STATE FAIL: %s" % error)
+        print("%s FAIL: %s" % (word, error))
         return 1
     print("FOUR STATE PASS in %.1f s" % (time.time() - start))
     return 0
