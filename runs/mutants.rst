@@ -56,3 +56,20 @@ the fault applied by hand to a copy, its mux bench failed 21 times (``mux
 reset 7: first output edge on rising edge 4 of clk_b after the release``),
 against a pass on the unmodified RTL.
 
+
+With the NAND-based clock mux (commit 077d2c0, same RTL as ae9fbb5) the same
+run caught 26 of 30 over all modules (86.7%) and 19 of 20 in control logic
+(95%). The survivors are the store bank clock inversion, the held frame
+start, the clk_a select mux's functional-mode pin stuck at 1, the leg reset
+synchronizer's first stage stuck at 1 (caught by the clock switch check, as
+above), and one new one::
+
+    survivor 18 (all): rtl/cwr_scan_clock_gate.sv:8:
+    u_clock_mux.u_gate_scan.enable stuck at 1 at pin B of u_clock_mux.u_gate_scan.u_nand
+
+The scan leg's NAND2 then passes ``scan_clk`` in function too. The interface
+specification holds ``scan_clk`` low whenever ``test_mode`` is low, and the
+bench keeps to that, so the NAND2's output stays high with or without the
+fault. A run that toggles ``scan_clk`` outside test would catch it, but only
+by breaking the stated clock levels, so the survivor stays, and the
+functional SDCs hold that pin at 0 for timing.
