@@ -151,6 +151,16 @@ scan-flush: $(BUILD)/6_final.odb
 figures: $(BUILD)/6_final.odb
 	DB=$(BUILD_DIR)/6_final.odb LOG_DIR=build/figures python3 scripts/figures.py
 
+# The shift view at SS and FF: clocked register pins per tree, checked endpoints and the
+# register that the port budgets count from, on the sign-off run's extraction.
+.PHONY: shift-view
+shift-view: $(BUILD)/6_final.odb
+	mkdir -p build/figures
+	for corner in SS FF; do \
+	  DB=$(BUILD_DIR)/6_final.odb SPEF=build/signoff/cwr/parasitics/$$corner.spef CORNER=$$corner \
+	    $(OPENROAD) scripts/shift_view.tcl 2>&1 | tee build/figures/shift_view_$$corner.log || exit 1; \
+	done
+
 # The clock switch at random phase on the final netlist, with the clock path's delays at SS, TT
 # and FF from the parasitics that the sign-off run extracted.
 clock-switch-layout: $(BUILD)/6_final.odb
@@ -251,6 +261,7 @@ signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	$(MAKE) --no-print-directory figures || status=1; \
 	$(MAKE) --no-print-directory clock-switch four-state parked-clock || status=1; \
 	$(MAKE) --no-print-directory clock-switch-layout || status=1; \
+	$(MAKE) --no-print-directory shift-view || status=1; \
 	DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
