@@ -55,6 +55,19 @@ if {[catch {check_placement -verbose} message]} {
 # A name in the SDC that matches nothing is only a warning in the timer, so the
 # Makefile reads this log for such warnings as well.
 read_sdc $::env(CHECK_SDC)
+
+# CLOCKING
+# No register may see two clocks or none in any mode, and no combinational loop or
+# generated clock may stand unmet. Port delays and unconstrained endpoints are left to
+# sign-off, since the asynchronous inputs are bounded by set_max_delay alone.
+sta::redirect_string_begin
+check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks
+set clocking [sta::redirect_string_end]
+if {[string trim $clocking] ne ""} {
+  puts $clocking
+  puts "clocking: check_setup reports the above"
+  incr failures
+}
 if {$failures > 0} {
   puts "FLOW CHECK FAIL: $failures problems"
   exit 1

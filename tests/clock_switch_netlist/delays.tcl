@@ -6,9 +6,10 @@ proc stop {message} {
 # SESSION
 set corner $::env(CORNER)
 set database $::env(DB)
+set spef $::env(SPEF)
 set work $::env(WORK)
-if {$corner ni {SS FF}} {
-  stop "corner $corner is neither SS nor FF"
+if {$corner ni {SS TT FF}} {
+  stop "corner $corner is not SS, TT or FF"
 }
 if {[catch {read_db $database} message]} {
   stop "cannot read $database: $message"
@@ -16,7 +17,7 @@ if {[catch {read_db $database} message]} {
 
 # LIBERTY
 # The FF set has two names for its SIMPLE RVT file, one a link to the other, so the first is taken.
-# The SRAMs have a typical view only, which serves at both corners.
+# The SRAMs have a typical view only, which serves at every corner.
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/liberty_suppressions.tcl
 foreach vt {LVT RVT SLVT} {
@@ -40,17 +41,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # PARASITICS
-# The extraction reaches the timer only through a SPEF.
-set spef $work/extracted_$corner.spef
-if {[catch {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
-} message]} {
-  stop "no parasitics from the extraction: $message"
+if {[catch {read_spef $spef} message]} {
+  stop "cannot read $spef: $message"
 }
+report_parasitic_annotation -report_unannotated
 
 # SDF
+# No derate is set, so the SDF holds the nominal delays of the corner.
 if {[catch {write_sdf -divider / -digits 3 -no_timestamp $work/delays_$corner.sdf} message]} {
   stop "write_sdf: $message"
 }

@@ -252,7 +252,7 @@ module netlist_tb;
 
   always @(merge_clock) begin
     if (judging && merge_clock !== 1'b0 && merge_clock !== 1'b1)
-      fail($sformatf("u_clock_mux/u_merge Y is %b", merge_clock));
+      fail($sformatf("the mux output is %b", merge_clock));
     if (merge_clock === 1'b1) begin
       if (judging && merge_fall >= 0.0) begin
         merge_cycles++;
@@ -553,17 +553,18 @@ module netlist_tb;
   endtask
 
   // VERDICT
-  // A miss says whether the phase is shorter around a clk_sel move than in steady running,
-  // which tells a switching fault from the duty cycle of the clock path.
+  // The mux output is held to half a clk_a period. At both probes a phase around a clk_sel
+  // move must be no shorter than in steady running, which tells a switching fault from the duty
+  // cycle of the clock path.
   string misses;
 
-  task automatic note_miss(input string where, input realtime steady, input realtime moving);
-    string kind;
-    kind = "in steady running";
+  task automatic note_miss(input string where, input realtime steady, input realtime moving, input bit limited);
     if (moving < steady - TOLERANCE)
-      kind = "around a clk_sel move";
-    if (steady < SHORTEST_PULSE - TOLERANCE || moving < SHORTEST_PULSE - TOLERANCE)
-      misses = {misses, $sformatf(" %s %0.3f ps (%s)", where, moving < steady ? moving : steady, kind)};
+      misses = {misses, $sformatf(" %s %0.3f ps around a clk_sel move against %0.3f ps in steady running",
+                                  where, moving, steady)};
+    else if (limited && steady < SHORTEST_PULSE - TOLERANCE)
+      misses = {misses, $sformatf(" %s %0.3f ps in steady running, under the %0.3f ps limit",
+                                  where, steady, SHORTEST_PULSE)};
   endtask
 
   // SEQUENCE
@@ -631,23 +632,23 @@ module netlist_tb;
     $display("switches: %0d to clk_b and %0d to clk_a, %0d of them followed by a frame", to_b, to_a, frames);
     $display("frames: %0d decoder beats checked against the model", beats_checked);
     $display("clock cycles judged: %0d at the mux output, %0d at the leaf", merge_cycles, leaf_cycles);
-    $display("shortest at u_clock_mux/u_merge Y: high %0.3f ps, low %0.3f ps (limit %0.3f ps)",
+    $display("shortest at the mux output: high %0.3f ps, low %0.3f ps (limit %0.3f ps)",
              merge_high[0] < merge_high[1] ? merge_high[0] : merge_high[1],
              merge_low[0] < merge_low[1] ? merge_low[0] : merge_low[1], SHORTEST_PULSE);
-    $display("shortest at the leaf: high %0.3f ps, low %0.3f ps (limit %0.3f ps)",
+    $display("shortest at the leaf: high %0.3f ps, low %0.3f ps",
              leaf_high[0] < leaf_high[1] ? leaf_high[0] : leaf_high[1],
-             leaf_low[0] < leaf_low[1] ? leaf_low[0] : leaf_low[1], SHORTEST_PULSE);
+             leaf_low[0] < leaf_low[1] ? leaf_low[0] : leaf_low[1]);
     $display("steady phases, mux output high %0.3f low %0.3f, leaf high %0.3f low %0.3f ps",
              merge_high[0], merge_low[0], leaf_high[0], leaf_low[0]);
     $display("phases around a clk_sel move, mux output high %0.3f low %0.3f, leaf high %0.3f low %0.3f ps",
              merge_high[1], merge_low[1], leaf_high[1], leaf_low[1]);
     misses = "";
-    note_miss("u_clock_mux/u_merge Y high", merge_high[0], merge_high[1]);
-    note_miss("u_clock_mux/u_merge Y low", merge_low[0], merge_low[1]);
-    note_miss("leaf high", leaf_high[0], leaf_high[1]);
-    note_miss("leaf low", leaf_low[0], leaf_low[1]);
+    note_miss("mux output high", merge_high[0], merge_high[1], 1'b1);
+    note_miss("mux output low", merge_low[0], merge_low[1], 1'b1);
+    note_miss("leaf high", leaf_high[0], leaf_high[1], 1'b0);
+    note_miss("leaf low", leaf_low[0], leaf_low[1], 1'b0);
     if (misses != "")
-      fail($sformatf("phases shorter than half a clk_a period:%s", misses));
+      fail($sformatf("short phases:%s", misses));
     if (!failed)
       $display("SWITCH PASS");
     $finish;

@@ -14,7 +14,10 @@ KIT_MODELS = ("asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_SIMPLE_RVT_TT_2010
               "asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_OA_RVT_TT_201020.v",
               "asap7sc7p5t_INVBUF_RVT_TT_201020.v")
 FLAVOURS = ("R", "L", "SL")
-CORNERS = ("SS", "FF")
+CORNERS = ("SS", "TT", "FF")
+LEGS = (("u_gate_a", "clk_a"), ("u_gate_b", "clk_b"), ("u_gate_scan", "scan_clk"))
+INVERTING = re.compile(r"(NAND|NOR|INV|CKINV|AOI|OAI|XNOR)")
+HALF_PERIOD_A = 444.44
 EMPTY_CELLS = re.compile(r"^ (?:FILLER\w*|TAPCELL\w*|DECAP\w*) \S+ \(\);\n", re.M)
 INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\S+) +\((.*?)\);\n", re.M | re.S)
 ESCAPED_NAME = re.compile(r"\\\S+ ")
@@ -165,7 +168,7 @@ def plain(name):
 
 # Cells and wires of the clock path, named as in the SDF. A wire is kept by its load pin and
 # its driver in this netlist, so that a doctored connection drops its SDF entry.
-def clock_path(instances, drivers, loads, leaf):
+def clock_path(instances, drivers, loads, leaf, legs):
     cells = set()
     pins = {}
     for name, (cell, connections) in instances.items():
@@ -188,24 +191,106 @@ def clock_path(instances, drivers, loads, leaf):
         if name != leaf[0]:
             cells.add(plain(name))
         pins["%s/%s" % (plain(name), pin)] = drivers.get(instances[name][1][pin])
+    for _, _, _, _, between in legs.values():
+        for name, pin, _ in between:
+            cells.add(plain(name))
+            pins["%s/%s" % (plain(name), pin)] = drivers.get(instances[name][1][pin])
     return cells, pins
+
+
+# The merge is found by name, whatever its master, and each leg by the cell under its gate
+# instance that drives a merge pin.
+def driven_by(instances, drivers, net):
+    driver = drivers.get(net)
+    if driver is None:
+        return None
+    name, pin = driver.rsplit("/", 1)
+    for candidate in (name, "\\" + name):
+        if candidate in instances:
+            return candidate, pin
+    return None
+
+
+def upstream(instances, drivers, net):
+    chain = []
+    while True:
+        driver = driven_by(instances, drivers, net)
+        if driver is None or not REPEATER.match(instances[driver[0]][0]):
+            return driver, net, chain
+        chain.append((driver[0], "A", driver[1]))
+        net = instances[driver[0]][1]["A"]
+
+
+def reaches_port(instances, drivers, net, port):
+    driver, net, _ = upstream(instances, drivers, net)
+    return driver is None and net == port
+
+
+def mux_structure(instances, drivers):
+    merge = "\\u_clock_mux/u_merge"
+    if merge not in instances:
+        raise CheckError("the netlist has no cell u_clock_mux/u_merge")
+    merge_cell, merge_pins = instances[merge]
+    merge_output = [pin for pin in merge_pins if pin in OUTPUT_PINS]
+    if len(merge_output) != 1 or not merge_pins[merge_output[0]]:
+        raise CheckError("u_clock_mux/u_merge (%s) has no single driven output" % merge_cell)
+    legs = {}
+    for leg, port in LEGS:
+        prefix = "\\u_clock_mux/%s/" % leg
+        for pin, net in merge_pins.items():
+            driver, _, between = upstream(instances, drivers, net)
+            if pin in OUTPUT_PINS or driver is None or not driver[0].startswith(prefix):
+                continue
+            cell, connections = instances[driver[0]]
+            clock_pins = [name for name, clock_net in connections.items() if name not in OUTPUT_PINS
+                          and reaches_port(instances, drivers, clock_net, port)]
+            if len(clock_pins) != 1:
+                raise CheckError("%s (%s) has no single input from %s" % (plain(driver[0]), cell, port))
+            legs[leg] = (driver[0], clock_pins[0], driver[1], pin, between)
+        if leg not in legs:
+            raise CheckError("no cell under u_clock_mux/%s drives u_clock_mux/u_merge" % leg)
+    return merge, merge_output[0], legs
 
 
 def probes(text, path):
     instances, drivers, loads = read_instances(text)
-    merge = "\\u_clock_mux/u_merge"
-    if merge not in instances or not instances[merge][0].startswith("OR3"):
-        raise CheckError("the netlist has no OR3 cell u_clock_mux/u_merge")
-    merge_output = instances[merge][1].get("Y")
-    if not merge_output:
-        raise CheckError("u_clock_mux/u_merge drives nothing")
-    leaf = deepest_leaf(instances, loads, merge_output)
+    merge, merge_output, legs = mux_structure(instances, drivers)
+    leaf = deepest_leaf(instances, loads, instances[merge][1][merge_output])
     if leaf is None:
-        raise CheckError("no flop clock pin is reached from u_clock_mux/u_merge Y")
+        raise CheckError("no flop clock pin is reached from u_clock_mux/u_merge %s" % merge_output)
     with open(path, "w") as out:
-        out.write("assign merge_clock = dut.%s.Y;\n" % hierarchical(merge))
+        out.write("assign merge_clock = dut.%s.%s;\n" % (hierarchical(merge), merge_output))
         out.write("assign leaf_clock = dut.%s.%s;\n" % (hierarchical(leaf[0]), leaf[1]))
-    return leaf, clock_path(instances, drivers, loads, leaf)
+    stages = clock_a_stages(instances, drivers, merge, merge_output, legs, leaf)
+    return leaf, clock_path(instances, drivers, loads, leaf, legs), describe(instances, merge, legs), stages
+
+
+def describe(instances, merge, legs):
+    lines = ["u_clock_mux/u_merge %s" % instances[merge][0]]
+    for leg, (name, clock_pin, output, merge_pin, _) in sorted(legs.items()):
+        others = sorted("%s %s" % (plain(other), cell) for other, (cell, _) in instances.items()
+                        if other.startswith("\\u_clock_mux/%s/" % leg) and other != name
+                        and not cell.startswith("TIE"))
+        lines.append("%s %s, %s to %s, onto merge pin %s%s" % (
+            plain(name), instances[name][0], clock_pin, output, merge_pin,
+            "".join(", beside %s" % other for other in others)))
+    return lines
+
+
+# The clk_a path as stages of cell and input wire, from the port to the leaf probed.
+def clock_a_stages(instances, drivers, merge, merge_output, legs, leaf):
+    leg_cell, clock_pin, leg_output, merge_pin, between = legs["u_gate_a"]
+    _, _, ahead = upstream(instances, drivers, instances[leg_cell][1][clock_pin])
+    stages = [stage + ("port buffer" if index == 0 else "port repeater",)
+              for index, stage in enumerate(reversed(ahead))]
+    stages.append((leg_cell, clock_pin, leg_output, "leg gate"))
+    stages += [stage + ("leg repeater",) for stage in reversed(between)]
+    stages.append((merge, merge_pin, merge_output, "merge"))
+    for index, (name, pin) in enumerate(leaf[2]):
+        output = "GCLK" if instances[name][0].startswith("ICG") else "Y"
+        stages.append((name, pin, output, "root buffer" if index == 0 else "tree stage %d" % index))
+    stages.append((leaf[0], leaf[1], None, "leaf pin"))
+    return [(plain(name), pin, output, role, instances[name][0]) for name, pin, output, role in stages]
 
 
 # CASE
@@ -226,14 +311,15 @@ def write_case(work, seed, frames):
 
 
 # DELAYS
-# One openroad session a corner, one at a time. An SDF is kept while the database it came
-# from is unchanged.
-def write_delays(database, work, corner):
+# One openroad session a corner, one at a time. An SDF is kept while the database and the
+# parasitics it came from are unchanged.
+def write_delays(database, spef, work, corner):
     sdf = os.path.join(work, "delays_%s.sdf" % corner)
     stamp_path = sdf + ".source"
-    status = os.stat(database)
-    stamp = "%s %d %d %s\n" % (os.path.realpath(database), status.st_size, status.st_mtime_ns,
-                               os.stat(os.path.join(HERE, "delays.tcl")).st_mtime_ns)
+    stamp = ""
+    for source in (database, spef, os.path.join(HERE, "delays.tcl")):
+        status = os.stat(source)
+        stamp += "%s %d %d\n" % (os.path.realpath(source), status.st_size, status.st_mtime_ns)
     if os.path.isfile(sdf) and os.path.isfile(stamp_path):
         with open(stamp_path) as text:
             if text.read() == stamp:
@@ -242,23 +328,39 @@ def write_delays(database, work, corner):
     for stale in (sdf, stamp_path):
         if os.path.exists(stale):
             os.remove(stale)
-    environment = dict(os.environ, CORNER=corner, DB=database, WORK=work)
+    environment = dict(os.environ, CORNER=corner, DB=database, SPEF=spef, WORK=work)
     log = os.path.join(work, "delays_%s.log" % corner)
-    output = run(["openroad", "-exit", "-no_init", "-threads", "2", os.path.join(HERE, "delays.tcl")],
+    output = run(["openroad", "-exit", "-no_init", "-threads", "1", os.path.join(HERE, "delays.tcl")],
                  log, TIMEOUTS["delays"], environment)
     if "DELAYS PASS" not in output or not os.path.isfile(sdf):
         raise CheckError("no SDF at %s (log %s)" % (corner, log))
-    os.remove(os.path.join(work, "extracted_%s.spef" % corner))
     with open(stamp_path, "w") as out:
         out.write(stamp)
     return sdf, "written in %.0f s" % (time.time() - start)
+
+
+# A clock path wire whose driver the SPEF leaves out would get no wire delay at all.
+def check_annotation(work, corner, pins):
+    with open(os.path.join(work, "delays_%s.log" % corner)) as text:
+        report = text.read().split("unannotated drivers.\n", 1)
+    if len(report) < 2:
+        raise CheckError("the delays log of %s has no parasitic annotation report" % corner)
+    unannotated = set()
+    for line in report[1].splitlines():
+        if not line.startswith(" "):
+            break
+        unannotated.add(line.strip().replace("\\", "").replace(".", "_"))
+    missing = sorted(driver for driver in set(pins.values()) if driver in unannotated)
+    if missing:
+        raise CheckError("the SPEF of %s has no parasitics for the clock path nets of %s" % (corner, ", ".join(missing[:5])))
 
 
 # The simulator's SDF reader rejects OpenSTA's COND expressions and needs about 5 ms for each
 # INTERCONNECT in a flat module of this size, which is over ten minutes a corner for the whole
 # file. It therefore gets the cells and wires of the clock path alone: the inputs into the
 # mux, the mux, and the tree from the mux output to the leaf probed. Each arc keeps one rise
-# and one fall delay, the largest of its conditions and triples at SS and the smallest at FF.
+# and one fall delay, the largest of its conditions and triples at SS and TT and the smallest
+# at FF.
 IOPATH = re.compile(r"\(IOPATH (\S+) (\S+) \(([-\d.:]*)\)(?: \(([-\d.:]*)\))?\)")
 CELL_ENTRY = re.compile(r"\n \(CELL\n  \(CELLTYPE \"(\S+)\"\)\n  \(INSTANCE ?(\S*)\)\n(.*?)\n \)(?=\n)", re.S)
 WIRE = re.compile(r"^ *\(INTERCONNECT (\S+) (\S+) \(([-\d.:]*)\) \(([-\d.:]*)\)\)$", re.M)
@@ -272,7 +374,7 @@ def pick(values, corner):
     numbers = [float(value) for text in values if text for value in text.split(":") if value]
     if not numbers:
         return ""
-    return "%.3f" % (max(numbers) if corner == "SS" else min(numbers))
+    return "%.3f" % (min(numbers) if corner == "FF" else max(numbers))
 
 
 def clock_path_delays(sdf, corner, cells, pins, path):
@@ -283,6 +385,7 @@ def clock_path_delays(sdf, corner, cells, pins, path):
     entries = []
     wires = 0
     found = set()
+    table = {}
     for match in CELL_ENTRY.finditer(delays):
         cell_type, instance, body = match.groups()
         if instance == "":
@@ -290,6 +393,7 @@ def clock_path_delays(sdf, corner, cells, pins, path):
             for wire in WIRE.finditer(body):
                 if pins.get(sdf_name(wire.group(2))) == sdf_name(wire.group(1)):
                     values = [pick([wire.group(3)], corner), pick([wire.group(4)], corner)]
+                    table[sdf_name(wire.group(2))] = tuple(float(value) for value in values)
                     lines.append("    (INTERCONNECT %s %s (%s) (%s))" % (wire.group(1), wire.group(2), *values))
             wires = len(lines)
             if lines:
@@ -306,8 +410,12 @@ def clock_path_delays(sdf, corner, cells, pins, path):
         if not arcs:
             continue
         found.add(sdf_name(instance))
-        lines = ["    (IOPATH %s %s (%s) (%s))" % (source, target, pick(rise, corner), pick(fall, corner))
-                 for (source, target), (rise, fall) in sorted(arcs.items())]
+        lines = []
+        for (source, target), (rise, fall) in sorted(arcs.items()):
+            values = [pick(rise, corner), pick(fall, corner)]
+            lines.append("    (IOPATH %s %s (%s) (%s))" % (source, target, *values))
+            if all(values):
+                table["%s/%s/%s" % (sdf_name(instance), source, target)] = tuple(float(value) for value in values)
         entries.append(' (CELL\n  (CELLTYPE "%s")\n  (INSTANCE %s)\n  (DELAY\n   (ABSOLUTE\n%s\n   )\n  )\n )'
                        % (cell_type, instance, "\n".join(lines)))
     missing = sorted(name for name in cells if name not in found)
@@ -316,7 +424,45 @@ def clock_path_delays(sdf, corner, cells, pins, path):
             corner, wires, ", ".join(missing[:5]) or "none"))
     with open(path, "w") as out:
         out.write(header + "\n" + "\n".join(entries) + "\n)\n")
-    return len(found), wires
+    return len(found), wires, table
+
+
+# STAGES
+# Each row is a stage of the clk_a path with the wire into it, and rise and fall are the
+# delays to its output's rising and falling edge. The cumulated difference is the arrival of
+# the output's rise less that of its fall, counted from edges of a 50% source, so a node's high
+# phase is half the period less that difference and its low phase half the period plus it.
+def stage_table(stages, delays, corner):
+    rows = []
+    rise_arrival = 0.0
+    fall_arrival = 0.0
+    for name, pin, output, role, cell in stages:
+        wire_rise, wire_fall = delays.get("%s/%s" % (name, pin), (0.0, 0.0))
+        cell_rise, cell_fall = 0.0, 0.0
+        if output is not None:
+            if "%s/%s/%s" % (name, pin, output) not in delays:
+                raise CheckError("the SDF of %s has no arc %s to %s on %s" % (corner, pin, output, name))
+            cell_rise, cell_fall = delays["%s/%s/%s" % (name, pin, output)]
+        if output is not None and INVERTING.match(cell):
+            rise = wire_fall + cell_rise
+            fall = wire_rise + cell_fall
+            rise_arrival, fall_arrival = fall_arrival + rise, rise_arrival + fall
+        else:
+            rise = wire_rise + cell_rise
+            fall = wire_fall + cell_fall
+            rise_arrival, fall_arrival = rise_arrival + rise, fall_arrival + fall
+        arc = "%s to %s" % (pin, output) if output else pin
+        rows.append((role, name, re.sub(r"_ASAP7_75t_", " ", cell), arc, "%.3f" % rise, "%.3f" % fall,
+                     "%+.3f" % (rise - fall), "%+.3f" % (rise_arrival - fall_arrival),
+                     "%.3f" % (HALF_PERIOD_A - (rise_arrival - fall_arrival)),
+                     "%.3f" % (HALF_PERIOD_A + (rise_arrival - fall_arrival))))
+    header = ("stage", "instance", "cell", "arc", "rise", "fall", "rise-fall", "cumulated", "high", "low")
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    lines = ["clk_a path at %s in ps, from the SDF that the simulation reads (no derate)" % corner]
+    for row in [header] + rows:
+        lines.append("  ".join(text.ljust(width) if column < 4 else text.rjust(width)
+                               for column, (text, width) in enumerate(zip(row, widths))).rstrip())
+    return lines
 
 
 # SIMULATION
@@ -348,28 +494,45 @@ def simulate(image, work, label, arguments, timeout):
     return figures, "%s (log %s)" % (problem, log)
 
 
+def shown(path):
+    relative = os.path.relpath(path, ROOT)
+    return path if relative.startswith("..") else relative
+
+
 def main():
     parser = argparse.ArgumentParser(description="Clock switch simulation on the routed netlist.")
     parser.add_argument("--netlist", default=os.path.join("build", "flow", "6_final.v"))
     parser.add_argument("--odb", default=os.path.join("build", "flow", "6_final.odb"))
+    parser.add_argument("--parasitics", default=os.path.join("build", "signoff", "cwr", "parasitics"),
+                        help="folder with the extracted SS.spef, TT.spef and FF.spef of the database")
     parser.add_argument("--work", default=os.path.join("build", "checks", "clock_switch_netlist"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--switches", type=int, default=200, help="switches each way with delays, at each corner")
     parser.add_argument("--frame-switches", type=int, default=40,
                         help="switches each way, each followed by a frame, in the run without delays")
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
+    parser.add_argument("--jobs", type=int, default=2, help="simulations and openroad sessions at once")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each simulation")
     arguments = parser.parse_args()
     start = time.time()
     netlist_path = os.path.join(ROOT, arguments.netlist)
     database = os.path.join(ROOT, arguments.odb)
     work = os.path.join(ROOT, arguments.work)
+    spefs = {corner: os.path.join(ROOT, arguments.parasitics, "%s.spef" % corner) for corner in arguments.corners}
     failures = []
     results = {}
+    tables = {}
+    timings = {}
+    slots = threading.BoundedSemaphore(max(arguments.jobs, 1))
     try:
-        for path in (netlist_path, database):
+        for path in (netlist_path, database, *spefs.values()):
             if not os.path.isfile(path):
                 raise CheckError("%s is missing" % path)
+
+        # A SPEF older than the database was extracted from an earlier layout.
+        for path in spefs.values():
+            if os.stat(path).st_mtime < os.stat(database).st_mtime:
+                raise CheckError("%s is older than %s" % (path, database))
         if arguments.switches < 1 or arguments.frame_switches < 1:
             raise CheckError("--switches and --frame-switches must be at least 1")
         os.makedirs(work, exist_ok=True)
@@ -377,9 +540,11 @@ def main():
         # NETLIST AND BENCH
         with open(netlist_path) as source:
             text = renamed(source.read())
-        leaf, (cells, pins) = probes(text, os.path.join(work, "probes.vh"))
+        leaf, (cells, pins), structure, stages = probes(text, os.path.join(work, "probes.vh"))
         print("netlist %s, leaf probed %s/%s behind %d tree stages" % (
             arguments.netlist, plain(leaf[0]), leaf[1], len(leaf[2])))
+        for line in structure:
+            print("mux: %s" % line)
         simulated = os.path.join(work, "netlist.v")
         simulation_netlist(text, simulated)
         del text
@@ -398,9 +563,10 @@ def main():
             arguments_run = ["+seed=%d" % arguments.seed, *extra]
 
             def body():
-                begun = time.time()
-                results[label] = (*simulate(image, work, label, arguments_run, arguments.timeout),
-                                  time.time() - begun)
+                with slots:
+                    begun = time.time()
+                    results[label] = (*simulate(image, work, label, arguments_run, arguments.timeout),
+                                      time.time() - begun)
 
             thread = threading.Thread(target=body)
             thread.start()
@@ -408,11 +574,16 @@ def main():
 
         runs = [start_run("frames", ["+case=%s" % case, "+switches=%d" % arguments.frame_switches])]
         for corner in arguments.corners:
-            sdf, note = write_delays(database, work, corner)
+            with slots:
+                begun = time.time()
+                sdf, note = write_delays(database, spefs[corner], work, corner)
+                timings[corner] = time.time() - begun
             clock_sdf = os.path.join(work, "clock_path_%s.sdf" % corner)
-            counts = clock_path_delays(sdf, corner, cells, pins, clock_sdf)
-            print("%s: SDF %s, %s; the simulator takes %d cells and %d wires of the clock path" % (
-                corner, os.path.relpath(sdf, ROOT), note, *counts))
+            check_annotation(work, corner, pins)
+            *counts, delays = clock_path_delays(sdf, corner, cells, pins, clock_sdf)
+            print("%s: SDF %s from %s, %s; the simulator takes %d cells and %d wires of the clock path" % (
+                corner, shown(sdf), shown(spefs[corner]), note, *counts))
+            tables[corner] = stage_table(stages, delays, corner)
             runs.append(start_run(corner, ["+frames=0", "+switches=%d" % arguments.switches,
                                            "+sdf=%s" % clock_sdf]))
     except CheckError as error:
@@ -423,16 +594,26 @@ def main():
         thread.join()
 
     # RESULTS
-    labels = {"frames": "no delays, frames", "SS": "SS delays", "FF": "FF delays"}
+    labels = {"frames": "no delays, frames", "SS": "SS delays", "TT": "TT delays", "FF": "FF delays"}
     for label in ("frames", *arguments.corners):
         if label not in results:
             continue
         figures, problem, seconds = results[label]
         for line in figures:
             print("%s: %s" % (labels[label], line))
-        print("%s: %.0f s" % (labels[label], seconds))
+        if label in timings:
+            print("%s: SDF %.0f s, simulation %.0f s" % (labels[label], timings[label], seconds))
+        else:
+            print("%s: simulation %.0f s" % (labels[label], seconds))
         if problem:
             failures.append("%s: %s" % (labels[label], problem))
+    if tables:
+        with open(os.path.join(work, "clock_a_stages.txt"), "w") as out:
+            for corner in arguments.corners:
+                if corner in tables:
+                    print("\n".join(tables[corner]))
+                    out.write("\n".join(tables[corner]) + "\n\n")
+        print("stage tables in %s" % shown(os.path.join(work, "clock_a_stages.txt")))
     print("run time %.0f s" % (time.time() - start))
     if failures:
         for failure in failures:

@@ -7,11 +7,15 @@ INSTANCE = r"^ \w+ %s +\((.*?)\);\n"
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 
 
-def find_instance(text, name):
-    match = re.search(INSTANCE % re.escape(name), text, re.M | re.S)
-    if match is None:
-        sys.exit("no instance %s" % name)
-    return match, dict((pin, net.strip()) for pin, net in PIN.findall(match.group(1)))
+# The enable of the clk_a leg is the D pin of its latch, or ENA where the leg is an
+# integrated clock gate.
+def leg_enable(text):
+    for match in re.finditer(r"^ \w+ (\\u_clock_mux/u_gate_a/\S+ ) +\((.*?)\);\n", text, re.M | re.S):
+        pins = dict((pin, net.strip()) for pin, net in PIN.findall(match.group(2)))
+        for pin in ("ENA", "D"):
+            if pins.get(pin):
+                return pins[pin]
+    sys.exit("no cell under u_clock_mux/u_gate_a has an enable pin")
 
 
 def flop_output(text, flop):
@@ -32,8 +36,7 @@ def main():
     with open(arguments.netlist) as source:
         text = source.read()
 
-    _, gate = find_instance(text, "\\u_clock_mux/u_gate_a/u_cell ")
-    enable = gate["ENA"]
+    enable = leg_enable(text)
     driver = None
     for match in re.finditer(INSTANCE % r"\S+", text, re.M | re.S):
         pins = dict((pin, net.strip()) for pin, net in PIN.findall(match.group(1)))
