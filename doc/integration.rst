@@ -485,7 +485,7 @@ The Makefile builds every view from the routed database (``make handoff``).
        obstructions on M1 to M7 that leave the reserved M7 bands open.
    * - Liberty
      - Timing abstracts of the block for each mode at the slow, typical and
-       fast corners.
+       fast corners, with the SDC's derates.
    * - netlist
      - The routed Verilog netlist with the scan chains.
    * - SPEF
@@ -495,6 +495,36 @@ The Makefile builds every view from the routed database (``make handoff``).
        ``shift``.
    * - pin order
      - Every pin with its edge, layer and place.
+
+Each Liberty view carries the derates of its mode's SDC: 5% early and late
+on cells and nets, and 10% on the SRAMs. The chip must not derate the
+block's arcs again. OpenROAD's ``write_timing_model`` leaves the derates
+out, so we raise its tables to the block's own derated port timing:
+
+* For every port and transition the timer reports the worst path once with
+  the derates and once without. The difference is added to the arc, using
+  the late derate for setup arcs and clock-to-output delays and the early
+  derate for hold arcs. The clock latency at the capturing register is
+  derated the other way, as in the block's own sign-off.
+* An output's table is raised by the difference at the SDC's load. Above
+  and below that load the change is scaled by the late derate, since it is
+  the output driver's own delay.
+* The clock tree arcs of the clock pins are scaled by the same 5%, down for
+  the minimum and up for the maximum.
+
+In shift the timer's search from a single port does not end, so the shift
+views cannot take the port timing. Each of their arcs is raised by a bound
+instead, which takes the data delay as the arc plus the latest clock tree
+arc of its clock (less the arc, for hold) and gives outputs the SRAMs' 10%.
+On the release layout's functional views the same bound is never optimistic
+by more than 1 ps and is pessimistic by up to 32 ps.
+
+``make handoff`` then compares every functional view with the derated port
+timing of its mode and corner, where each arc must agree within 5 ps or 2%,
+and reads every view back with OpenSTA. Note that an
+output has one clock-to-output table, which holds the late figure, so the
+chip's hold check on our outputs sees a later arrival than the block's own
+early-derated one.
 
 Known limits
 ------------
@@ -521,11 +551,6 @@ Known limits
   431.2 ps at FF on the final netlist, against half the ``clk_a`` period
   (444.44 ps), because the merge OR falls about 25 ps slower than it rises.
   Switching adds no shorter pulse.
-* The Liberty views carry no OCV derate, because write_timing_model leaves
-  the SDC's derates out. Against our signed-off timing they are optimistic by
-  up to 34.2 ps (slow), 30.6 ps (typical) and 29.4 ps (fast), so the chip
-  must derate the block's arcs itself. The shift views are read back but not
-  compared with our own timing.
 * The block is signed off only when a release run of the sign-off gives
   SIGNOFF PASS. The release run of commit 752b1fe gave SIGNOFF FAIL on the
   shift hold above alone (28 checks pass), so the block is not signed off.

@@ -18,17 +18,16 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64}
 # TIMING VIEW
 # The SDC's driving cells are replaced by ideal drivers, so that the view does not count
 # the clock port's driver into every arc. The chip's own drivers are timed at the top.
-# The SPEF comes last, since a load or drive set after it is timed wrongly until it is read again.
-# write_timing_model leaves the SDC's derates out, so the views carry no OCV of their own.
-# In shift the SDC holds test_mode at 1, and the timer then passes no rising edge through
-# the scan leg's gate, which leaves the core tree unclocked. The flow's own view opens it.
-if {$::env(MODE) eq "shift"} {
-  set ::scan_leg_open 1
-}
+# write_timing_model leaves the SDC's derates out. Its view is kept beside the port timing
+# and derated from that by derate_views.py.
+# The SPEF is read ahead of the SDC, whose port budgets count from the register nearest the
+# tree's mean arrival as sign-off takes it with wires, and again after set_drive, since a
+# load or drive set after it is timed wrongly until it is read again.
+read_spef $::env(HANDOFF_DIR)/cwr_$::env(CORNER).spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_drive 0 [all_inputs]
 read_spef $::env(HANDOFF_DIR)/cwr_$::env(CORNER).spef
 set view cwr_$::env(MODE)_$::env(CORNER)
-write_timing_model -library_name $view -cell_name cwr $::env(HANDOFF_DIR)/$view.lib
-puts "wrote $view.lib"
+write_timing_model -library_name $view -cell_name cwr $::env(HANDOFF_DIR)/own_timing/${view}_underated.lib
+puts "wrote own_timing/${view}_underated.lib"

@@ -5,13 +5,11 @@ import json
 import os
 import re
 import shutil
+import subprocess
 import sys
 import tempfile
 
 MODES = ["mode_a", "mode_b", "shift"]
-# In shift the timer's search from and to the ports does not end (test_mode gates the clock
-# ahead of the reference pin), so the shift views are read but not compared.
-COMPARED_MODES = ["mode_a", "mode_b"]
 CORNERS = ["slow", "typical", "fast"]
 PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 TOLERANCE_PS = 5.0
@@ -22,12 +20,13 @@ class Miss(Exception):
     pass
 
 
-def views(directory):
+def views(directory, compared):
     names = ["cwr.gds", "cwr.v", "cwr_physical.v", "cwr.lef", "cwr_pin_order.csv"]
     names += [f"cwr_{corner}.spef" for corner in CORNERS]
     names += [f"{mode}.sdc" for mode in MODES]
     names += [f"cwr_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
-    names += [f"own_timing/port_timing_{mode}_{corner}.tsv" for mode in COMPARED_MODES for corner in CORNERS]
+    names += [f"own_timing/cwr_{mode}_{corner}_underated.lib" for mode in MODES for corner in CORNERS]
+    names += [f"own_timing/port_timing_{mode}_{corner}.tsv" for mode in compared for corner in CORNERS]
     return [os.path.join(directory, name) for name in names]
 
 
@@ -350,6 +349,8 @@ def interpolate(index, values, load):
 # OWN TIMING
 # A setup value is the data delay from the port to the register, less the capture clock's
 # latency, plus the library's setup time, as write_timing_model counts it. Hold is the reverse.
+# The asynchronous inputs' max-delay paths are counted in the same way, since the view has
+# plain setup arcs for them.
 def own_timing(path):
     found = {"derated": {}, "plain": {}}
     with open(path) as file:
@@ -363,61 +364,87 @@ def own_timing(path):
                 raise Miss(f"{path}:{number}: unparsed line")
             for check in checks:
                 first = check["source_path"][0]
-                if check["type"] == "check" and check.get("source_clock") == check.get("target_clock"):
+                timed = check["type"] == "check" and check.get("source_clock") == check.get("target_clock")
+                if timed or (check["type"] == "path_delay" and check["path_type"] == "max"):
                     delay = check["data_arrival_time"] - first["arrival"]
                     latency = check["target_clock_path"][-1]["arrival"]
                     if check["path_type"] == "max":
                         key, value = "setup", delay - latency + check["margin"]
                     else:
                         key, value = "hold", latency - delay + check["margin"]
-                    found[run][(port, check["target_clock"], key, edge)] = value * 1e12
+                    key = (port, check["target_clock"], key, edge)
                 elif check["type"] == "output_delay":
-                    found[run][(port, check["source_clock"], "output", edge)] = check["data_arrival_time"] * 1e12
+                    key, value = (port, check["source_clock"], "output", edge), check["data_arrival_time"]
+                else:
+                    continue
+                found[run][key] = max(found[run].get(key, value * 1e12), value * 1e12)
     return found
 
 
-def check_timing(directory, mode, corner, ports, root):
-    sdc = open(os.path.join(root, "constraints", f"{mode}.sdc")).read()
+def check_timing(directory, mode, corner, ports, constraints, compared):
+    sdc = open(os.path.join(constraints, f"{mode}.sdc")).read()
     load = re.search(r"set_load ([\d.]+) \[all_outputs\]", sdc)
     if load is None:
-        raise Miss(f"constraints/{mode}.sdc sets no load on all outputs")
+        raise Miss(f"{mode}.sdc sets no load on all outputs")
     path = os.path.join(directory, f"cwr_{mode}_{corner}.lib")
-    pins, arcs = liberty_arcs(path, float(load.group(1)), strict=mode in COMPARED_MODES)
+    pins, arcs = liberty_arcs(path, float(load.group(1)), strict=mode in compared)
     missing = sorted(set(ports) - pins)
     if missing:
         raise Miss(f"{path}: ports without a pin: {', '.join(missing[:10])}")
-    if mode not in COMPARED_MODES:
+    if mode not in compared:
         return f"{mode} {corner}: {len(arcs)} arcs read, not compared with the block's own timing"
     own = own_timing(os.path.join(directory, "own_timing", f"port_timing_{mode}_{corner}.tsv"))
-    if not own["plain"]:
+    if not own["derated"]:
         raise Miss(f"no port of the block reaches a register or leaves one in {mode} at {corner}")
+    if set(own["derated"]) != set(own["plain"]):
+        raise Miss(f"{mode} {corner}: the derated and plain port timing cover different arcs")
+
+    # The view must carry the SDC's derates. A view that matches the plain figure instead is
+    # named as such, since write_timing_model drops the derates without a word.
     worst = (0.0, None)
-    for key, value in own["plain"].items():
+    for key, value in own["derated"].items():
         if key not in arcs:
             raise Miss(f"{path}: no {key[2]} arc for {key[0]} {key[3]} against {key[1]}, own timing {value:.1f} ps")
         error = arcs[key] - value
         if abs(error) > max(TOLERANCE_PS, TOLERANCE_FRACTION * abs(value)):
+            plain = own["plain"][key]
+            if abs(arcs[key] - plain) <= max(TOLERANCE_PS, TOLERANCE_FRACTION * abs(plain)):
+                raise Miss(f"{path}: {key[2]} {key[0]} {key[3]} against {key[1]} is {arcs[key]:.1f} ps, "
+                           f"the underated figure, derated own timing {value:.1f} ps")
             raise Miss(f"{path}: {key[2]} {key[0]} {key[3]} against {key[1]} is {arcs[key]:.1f} ps, "
                        f"own timing {value:.1f} ps")
         worst = max(worst, (abs(error), key))
-    # The view leaves the SDC's derates out, so against the signed-off timing it is optimistic
-    # by this much. It is reported, not judged.
-    optimism = max(((value - arcs[key], key) for key, value in own["derated"].items() if key in arcs), default=(0.0, None))
-    unmatched = sorted({key[0] for key in arcs} - {key[0] for key in own["plain"]})
-    line = (f"{mode} {corner}: {len(own['plain'])} arcs within {TOLERANCE_PS:g} ps or "
-            f"{TOLERANCE_FRACTION:.0%} (worst {worst[0]:.1f} ps)")
-    if optimism[1]:
-        line += f"; derates add up to {optimism[0]:.1f} ps ({optimism[1][2]} {optimism[1][0]})"
+    derate = max((own["derated"][key] - own["plain"][key], key) for key in own["derated"])
+    unmatched = sorted({key[0] for key in arcs} - {key[0] for key in own["derated"]})
+    line = (f"{mode} {corner}: {len(own['derated'])} arcs within {TOLERANCE_PS:g} ps or "
+            f"{TOLERANCE_FRACTION:.0%} of the derated own timing (worst {worst[0]:.1f} ps"
+            + (f", {worst[1][2]} {worst[1][0]} {worst[1][3]})" if worst[1] else ")")
+            + f"; derates add up to {derate[0]:.1f} ps ({derate[1][2]} {derate[1][0]} {derate[1][3]})")
     if unmatched:
         line += f"; view arcs without own timing: {', '.join(unmatched)}"
     return line
 
 
-def check_all(directory, root, build, focus=None):
+# OPENSTA READ-BACK
+def check_opensta(paths):
+    if shutil.which("sta") is None:
+        raise Miss("no sta to read the Liberty views back")
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl") as script:
+        script.write("".join(f"read_liberty {{{path}}}\n" for path in paths))
+        script.write('puts "read [llength [get_libs *]] libraries"\n')
+        script.flush()
+        result = subprocess.run(["sta", "-no_init", "-exit", script.name], capture_output=True, text=True, timeout=300)
+    output = result.stdout + result.stderr
+    if result.returncode != 0 or f"read {len(paths)} libraries" not in output:
+        raise Miss(f"OpenSTA does not read the Liberty views: {output.strip().splitlines()[-1:]}")
+    return f"OpenSTA reads {len(paths)} Liberty views"
+
+
+def check_all(directory, constraints, build, compared, focus=None):
     def wanted(*names):
         return focus is None or focus in names
 
-    missing = [path for path in views(directory) if not os.path.isfile(path)]
+    missing = [path for path in views(directory, compared) if not os.path.isfile(path)]
     if missing:
         raise Miss(f"missing: {', '.join(missing)}")
     lines = []
@@ -432,16 +459,19 @@ def check_all(directory, root, build, focus=None):
         lines.append(check_pin_order(os.path.join(directory, "cwr_pin_order.csv"), ports))
     for mode in MODES:
         if wanted(f"{mode}.sdc") and open(os.path.join(directory, f"{mode}.sdc"), "rb").read() != \
-                open(os.path.join(root, "constraints", f"{mode}.sdc"), "rb").read():
-            raise Miss(f"{mode}.sdc differs from constraints/{mode}.sdc")
-    lines.append("SDC: copies of constraints/mode_a.sdc, mode_b.sdc and shift.sdc")
+                open(os.path.join(constraints, f"{mode}.sdc"), "rb").read():
+            raise Miss(f"{mode}.sdc differs from {constraints}/{mode}.sdc")
+    lines.append(f"SDC: copies of mode_a.sdc, mode_b.sdc and shift.sdc in {constraints}")
     for corner in CORNERS:
         if wanted(f"cwr_{corner}.spef"):
             lines.append(check_spef(os.path.join(directory, f"cwr_{corner}.spef"), ports))
     for mode in MODES:
         for corner in CORNERS:
             if wanted(f"cwr_{mode}_{corner}.lib", f"own_timing/port_timing_{mode}_{corner}.tsv"):
-                lines.append(check_timing(directory, mode, corner, ports, root))
+                lines.append(check_timing(directory, mode, corner, ports, constraints, compared))
+    libraries = [f"cwr_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
+    if focus is None or focus in libraries:
+        lines.append(check_opensta([os.path.join(directory, name) for name in libraries if wanted(name)]))
     return lines
 
 
@@ -460,6 +490,9 @@ def doctor(case, source, target):
         if word == "view":
             view = argument
             shutil.copy(os.path.join(source, view), os.path.join(target, view))
+            lines = open(os.path.join(target, view)).read().split("\n")
+        elif word == "replace":
+            shutil.copy(os.path.join(source, argument), os.path.join(target, view))
             lines = open(os.path.join(target, view)).read().split("\n")
         elif word == "remove":
             os.remove(os.path.join(target, view))
@@ -482,18 +515,18 @@ def doctor(case, source, target):
     return view, expect
 
 
-def selftest(directory, root, build, cases):
+def selftest(directory, constraints, build, compared, cases):
     failed = 0
     for case in sorted(os.listdir(cases)):
         with tempfile.TemporaryDirectory() as target:
             os.mkdir(os.path.join(target, "own_timing"))
-            for path in views(directory):
+            for path in views(directory, compared):
                 os.symlink(path, os.path.join(target, os.path.relpath(path, directory)))
             view = next(line.split()[1] for line in open(os.path.join(cases, case)) if line.startswith("view "))
             os.remove(os.path.join(target, view))
             view, expect = doctor(os.path.join(cases, case), directory, target)
             try:
-                check_all(target, root, build, view)
+                check_all(target, constraints, build, compared, view)
                 outcome = "passed, but must fail"
                 failed += 1
             except Miss as miss:
@@ -510,14 +543,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("directory")
     parser.add_argument("--build", required=True)
-    parser.add_argument("--root", default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser.add_argument("--constraints", default=os.path.join(root, "constraints"))
+    parser.add_argument("--compared", nargs="+", choices=MODES, default=MODES)
     parser.add_argument("--selftest")
     args = parser.parse_args()
     directory = os.path.abspath(args.directory)
     if args.selftest:
-        return selftest(directory, args.root, args.build, args.selftest)
+        return selftest(directory, args.constraints, args.build, args.compared, args.selftest)
     try:
-        for line in check_all(directory, args.root, args.build):
+        for line in check_all(directory, args.constraints, args.build, args.compared):
             print(line)
     except Miss as miss:
         print(f"HANDOFF CHECK FAIL: {miss}")

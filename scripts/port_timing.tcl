@@ -13,7 +13,10 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64}
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 
-# The SPEF comes last, since a load or drive set after it is timed wrongly until it is read again.
+# The SPEF is read ahead of the SDC, whose port budgets count from the register nearest the
+# tree's mean arrival as sign-off takes it with wires, and again after set_drive, since a
+# load or drive set after it is timed wrongly until it is read again.
+read_spef $::env(HANDOFF_DIR)/cwr_$::env(CORNER).spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_drive 0 [all_inputs]
@@ -22,18 +25,31 @@ read_spef $::env(HANDOFF_DIR)/cwr_$::env(CORNER).spef
 # PORT PATHS
 # Each port's worst path a transition, once with the SDC's derates and once without, since
 # write_timing_model leaves derates out. One line a report: pass, port, transition, JSON.
+# The max-delay exceptions on the asynchronous inputs put all their paths in one group and
+# ignore the capture latency, so the worst path is not the view's worst arc. Such a port gets
+# a report of up to 200 endpoints for each capture clock, and the worst of them is taken.
 set clock_ports {}
 foreach clock [all_clocks] {
   lappend clock_ports {*}[get_full_name [get_property $clock sources]]
 }
 set file [open $::env(PORT_TIMING) w]
 proc report_ports {file pass clock_ports} {
+  # A full search comes first. In shift, whose budgets refer to a register's clock pin, the
+  # first search from a port alone did not end within minutes without it.
+  report_worst_slack -max
   foreach port [get_ports -filter "direction == input"] {
     if {[get_full_name $port] in $clock_ports} continue
     foreach edge {rise fall} {
       sta::redirect_string_begin
       report_checks -${edge}_from $port -path_delay min_max -format json -group_path_count 1 -endpoint_path_count 1
-      puts $file "$pass\t[get_full_name $port]\t$edge\t[string map {"\n" ""} [sta::redirect_string_end]]"
+      set report [string map {"\n" ""} [sta::redirect_string_end]]
+      puts $file "$pass\t[get_full_name $port]\t$edge\t$report"
+      if {![string match {*"type": "path_delay"*} $report]} continue
+      foreach clock [all_clocks] {
+        sta::redirect_string_begin
+        report_checks -${edge}_from $port -to $clock -path_delay max -format json -group_path_count 200 -endpoint_path_count 1
+        puts $file "$pass\t[get_full_name $port]\t$edge\t[string map {"\n" ""} [sta::redirect_string_end]]"
+      }
     }
   }
   foreach port [get_ports -filter "direction == output"] {
