@@ -116,15 +116,40 @@ phase or frequency relation between them.
      - ``scan_clk``, which then also clocks the ``dec_clk`` and ``reg_clk``
        logic
 
-A clock switch needs both PLL clocks running, because each leg's select
-flops run on the leg's own clock.
+Clock mux
+~~~~~~~~~
+
+Each source passes two inverting stages to the core tree and nothing else.
+The ``clk_a`` and ``clk_b`` legs are a NAND2x2 of the source and an enable
+that a DLLx1 latch holds while the leg's select clock is high, the scan leg
+is a NAND2x2 of ``scan_clk`` and ``test_mode``, and a NAND3x1 merges the
+three, with the ``clk_a`` leg on its pin A. A BUFx16f beside the merge drives
+the tree, so that the merge's load stays near the 2.8 fF at which its rise
+and fall balance. The residual rise-fall difference per stage, measured on
+the final netlist, is in the run record of release 1.1, and the duty at the
+mux output follows the source's duty within it.
+
+The latches need their clocks to run or to stop low, and the chip must keep
+these levels:
+
+* ``scan_clk`` is held low while ``test_mode`` is low, and ``test_mode``
+  moves only while ``scan_clk`` is low.
+* A source is stopped only while it is low.
+* ``clk_a`` and ``clk_b`` run or are low while ``clk_rst_n`` is asserted.
+* Both ``clk_a`` and ``clk_b`` run from a move of ``clk_sel`` until the new
+  leg has started, because each leg's select flops and latch run on the
+  leg's own clock. A switch away from a stopped source never ends. The core
+  clock is then recovered with ``core_rst_n`` followed by ``clk_rst_n``, as
+  the interface specification describes.
 
 Clock switch
 ~~~~~~~~~~~~
 
-``clk_sel`` may move at any time, and the mux never gives a pulse shorter
-than half a ``clk_a`` period. The port timing follows the selected clock,
-though, so traffic on the core ports is paused for the switch:
+``clk_sel`` must stay put for at least 8 ``clk_b`` periods (10.67 ns) after
+each move, and the mux never gives a pulse shorter than the selected
+source's own phases less the residual above. The port timing follows the
+selected clock, though, so traffic on the core ports is paused for the
+switch:
 
 #. Stop between frames. The equalizer and the map source hold ``eq_valid``
    and ``map_valid`` low. The register port may keep running, and the
@@ -138,15 +163,16 @@ setup. The new clock gives its first pulse on the third rising edge of its
 own clock after that, or the fourth. A switch to ``clk_b`` is thus over
 within 3 x 0.889 + 4 x 1.333 = 8.0 ns, and a switch to ``clk_a`` within
 7.6 ns. The clock switch simulation (``make clock-switch``, 200 switches each
-way at random phase) bounds the stop at the mux output by three periods of
-each source (6.7 ns) and measured at most 3.55 ns, with every pulse at least
-444.44 ps long and no cell lost or repeated.
+way at random phase and 200 moves of ``clk_sel`` back during a switch)
+measured a stop of at most 3.55 ns, with every pulse at least 444.44 ps long,
+the legs never on together, and no cell lost or repeated.
 
 Resets
 ------
 
 Every reset is active low and asynchronous at its pin, and every clock it
-reaches must run while it is low. Each reset but ``clk_rst_n`` passes a
+reaches must run while it is low, except that the core clock is stopped while
+``clk_rst_n`` is low. Each reset but ``clk_rst_n`` passes a
 two-flop synchronizer in every domain that it clears, and its assertion and
 release act on that domain's clock edge.
 
@@ -185,17 +211,24 @@ of margin. After ``core_rst_n`` or ``dec_rst_n`` the first beat on
 
 At power-on:
 
-#. Assert all four resets with the clocks running, for at least 40 ns.
+#. Assert all four resets with ``clk_a`` and ``clk_b`` running or low, for at
+   least 40 ns.
 #. Release ``clk_rst_n``. The selected leg starts on the fifth rising edge of
    its clock, the sixth if the first stage of its reset synchronizer misses
-   recovery (within 8.0 ns in mode B).
-#. Release ``core_rst_n`` at least 40 ns after ``clk_rst_n``. The core then
-   sees more than 30 ns of reset on a running clock. ``dec_rst_n`` and
-   ``reg_rst_n`` may be released at any time after their 40 ns.
+   recovery.
+#. Release ``core_rst_n`` no earlier than 51 ``clk_a`` periods (45.3 ns) after
+   ``clk_rst_n`` in mode A, or 36 ``clk_b`` periods (48.0 ns) in mode B. The
+   core sees no clock edge while ``clk_rst_n`` is asserted, so this is the
+   mux's start-up of six periods plus the core reset's own 40 ns.
+   ``dec_rst_n`` and ``reg_rst_n`` may be released at any time after their
+   40 ns.
 
 In operation ``core_rst_n``, ``dec_rst_n`` and ``reg_rst_n`` may each be
-pulsed alone, at any time. ``clk_rst_n`` is for power-on only, and is always
-asserted together with ``core_rst_n``.
+pulsed alone, at any time. ``clk_rst_n`` serves at power-on and to recover a
+lost core clock. Outside power-on it may fall only after ``core_rst_n`` has
+been low for 40 ns: a ``clk_rst_n`` that falls within about 30 ps of a
+rising edge of the running leg's source can cut a runt pulse of a few tens of
+picoseconds, which must reach a core already in reset.
 
 Port budgets
 ------------
