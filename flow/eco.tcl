@@ -42,9 +42,14 @@ if {$mode eq "mode_a"} {
     set buffer [odb::dbInst_create $block $buffer_master ${port}_buffer]
     set net [odb::dbNet_create $block ${port}_buffered]
     $net setSigType CLOCK
+    # The mux cells are dont_touch, which blocks a reconnection, so it is lifted around it.
     foreach iterm [$port_net getITerms] {
+      set inst [$iterm getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $iterm disconnect
       $iterm connect $net
+      $inst setDoNotTouch $held
     }
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $net
