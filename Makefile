@@ -215,7 +215,7 @@ $(BUILD)/5_3_eco_port.odb: $(BUILD)/eco_port.hash
 # Hold at FF alone in each mode, as sign-off loads it, then one detailed route of what changed.
 fast_run = MODE=$(1) SDC_FILE=$(abspath constraints/$(1).sdc) ECO_IN=$(BUILD_DIR)/$(2).odb SPEF_IN=$(BUILD_DIR)/5_3_eco_port.spef \
   ECO_OUT=$(BUILD_DIR)/$(3).odb $(OPENROAD) flow/eco_fast.tcl 2>&1 | tee $(BUILD)/logs/$(3).log
-$(eval $(call hash,eco_fast,$(BUILD)/5_3_eco_port.odb flow/eco_fast.tcl flow/eco_route.tcl flow/port_margin.tcl flow/corners.tcl flow/routing.tcl constraints/mode_a.sdc constraints/mode_b.sdc constraints/shift.sdc))
+$(eval $(call hash,eco_fast,$(BUILD)/5_3_eco_port.odb flow/eco_fast.tcl flow/hold_leftovers.tcl flow/eco_route.tcl flow/port_margin.tcl flow/corners.tcl flow/routing.tcl constraints/mode_a.sdc constraints/mode_b.sdc constraints/shift.sdc))
 $(BUILD)/5_5_eco_fast.odb: $(BUILD)/eco_fast.hash
 	$(call fast_run,shift,5_3_eco_port,5_4_fast_shift)
 	$(call fast_run,mode_a,5_4_fast_shift,5_4_fast_mode_a)

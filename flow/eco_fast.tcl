@@ -51,6 +51,8 @@ global_route -start_incremental
 
 # HOLD REPAIR
 repair_timing -hold -hold_margin 3
+source $::env(FLOW_DIR)/hold_leftovers.tcl
+repair_hold_leftovers 3
 detailed_placement
 check_placement
 
