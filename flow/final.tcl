@@ -5,7 +5,28 @@ read_db $::env(BUILD_DIR)/5_5_eco_fast.odb
 # A row takes fillers of its own Vt, so each of the three flavors is offered.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement
+
+# SUPPLIES
+# global_connect passes over dont_touch cells, and the tree's root buffer beside the clock mux
+# was made dont_touch before the tree stage's own global_connect. Every cell with a supply pin
+# left open is freed for the connection and held again after it.
+set block [ord::get_db_block]
+set held {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend held $inst
+      $inst setDoNotTouch 0
+      break
+    }
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+puts "[llength $held] dont_touch cells joined to the supplies"
 
 set final $::env(BUILD_DIR)/6_final
 write_db $final.odb

@@ -87,6 +87,12 @@ scheme = "static"
 from = ["test_mode"]
 reason = "scan strap, held in every mode; a core reset must follow any change"
 
+# LATCHES
+[[allow]]
+what = "latch"
+names = ["u_clock_mux.u_gate_a.u_latch", "u_clock_mux.u_gate_b.u_latch"]
+reason = "the glitch-free clock mux's leg gates, each a latch open while its leg's select clock is low and a NAND2, so that an enable moves only between pulses"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
