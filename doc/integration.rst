@@ -546,7 +546,10 @@ out, so we raise its tables to the block's own derated port timing:
   the minimum and up for the maximum.
 
 In shift the timer's search from a single port does not end, so the shift
-views cannot take the port timing. Each of their arcs is raised by a bound
+views cannot take the port timing. On the 1.1 layout, where ``scan_clk``
+clocks the whole core tree with ``test_mode`` at 1, the first report from a
+port had not ended after eight minutes, following a full search that took
+under one, so the shift views are still not compared. Each of their arcs is raised by a bound
 instead, which takes the data delay as the arc plus the latest clock tree
 arc of its clock (less the arc, for hold) and gives outputs the SRAMs' 10%.
 On the release layout's functional views the same bound is never optimistic
