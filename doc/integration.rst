@@ -125,9 +125,11 @@ that a DLLx1 latch holds while the leg's select clock is high, the scan leg
 is a NAND2x2 of ``scan_clk`` and ``test_mode``, and a NAND3x1 merges the
 three, with the ``clk_a`` leg on its pin A. A BUFx16f beside the merge drives
 the tree, so that the merge's load stays near the 2.8 fF at which its rise
-and fall balance. The residual rise-fall difference per stage, measured on
-the final netlist, is in the run record of release 1.1, and the duty at the
-mux output follows the source's duty within it.
+and fall balance. On the final netlist of release 1.1 a 50% ``clk_a`` gives
+a high phase of 443.34 ps at SS, 443.66 ps at TT and 444.05 ps at FF at the
+mux output, so the mux moves the duty by 1.1 ps at most. The residual of each
+stage is in the run record of release 1.1. By a leaf the tree's buffers add
+about 10 ps more the other way (low phase 434.6 ps at SS).
 
 The latches need their clocks to run or to stop low, and the chip must keep
 these levels:
@@ -578,15 +580,13 @@ Known limits
   models written from the LEF.
 * The kit has no antenna rules, so the block has no antenna check, and the
   sign-off's LVS compares the GDS's pins and nets with the database.
-* Hold in shift at FF misses by 4.2 ps on two equalizer inputs
-  (``eq_data[207]`` and ``eq_data[213]`` into the ingest beat register), so
-  the tester must not move those inputs within that time after a
-  ``scan_clk`` edge. In the functional modes the same paths meet hold by
-  less than 1 ps at FF.
-* The shortest low phase at the clock mux's output is 416.0 ps at SS and
-  431.2 ps at FF on the final netlist, against half the ``clk_a`` period
-  (444.44 ps), because the merge OR falls about 25 ps slower than it rises.
-  Switching adds no shorter pulse.
+* The shortest phase at the clock mux's output is 1.1 ps under half the
+  ``clk_a`` period at SS (443.34 ps against 444.44 ps) and 0.39 ps under at
+  FF, for a source at exactly 50% duty. Switching adds no shorter pulse.
+* The shift Liberty views carry a bound for the derates and are not
+  compared with the block's port timing, because the timer's search from a
+  single shift port does not end.
 * The block is signed off only when a release run of the sign-off gives
-  SIGNOFF PASS. The release run of commit 752b1fe gave SIGNOFF FAIL on the
-  shift hold above alone (28 checks pass), so the block is not signed off.
+  SIGNOFF PASS and the project's own checks pass. The release run of commit
+  7be3c2f gave SIGNOFF PASS, but the clock switch on the final netlist misses
+  by the 1.1 ps above, so the block is not signed off.
