@@ -167,6 +167,13 @@ clock-switch-layout: $(BUILD)/6_final.odb
 	python3 tests/clock_switch_netlist/run.py --netlist $(BUILD)/6_final.v --odb $(BUILD)/6_final.odb \
 	  --parasitics build/signoff/cwr/parasitics
 
+# The clock mux's trim table, from a final layout and the sign-off run's extraction of it. It is
+# an input of the build, made once from the layout before the trim, and not part of make signoff.
+.PHONY: mux-trim-table
+mux-trim-table: $(BUILD)/6_final.odb
+	python3 scripts/mux_trim.py --odb $(BUILD)/6_final.odb --parasitics build/signoff/cwr/parasitics \
+	  --work build/mux_trim --layout "$(TRIM_LAYOUT)"
+
 # CONTINUOUS INTEGRATION
 # The function checks and the two own simulations run beside synthesis and placement, and the
 # three checks of the placed database run side by side once it is there.
@@ -176,7 +183,7 @@ ci:
 ci-checks: function clock-switch four-state parked-clock flow-checks early check-floorplan goals
 
 # ROUTING
-.PHONY: cts hold grt route eco eco-port eco-fast final
+.PHONY: cts hold grt route eco eco-port mux-trim eco-fast final
 $(eval $(call hash,cts,$(BUILD)/3_place.odb flow/cts.tcl flow/clock_report.tcl flow/timing.tcl flow/libraries.tcl flow/routing.tcl $(SDC_A) $(SDC_B)))
 $(BUILD)/4_cts.odb: $(BUILD)/cts.hash
 	$(call run,cts)
@@ -212,12 +219,18 @@ $(eval $(call hash,eco_port,$(BUILD)/5_2_eco.odb flow/eco_port.tcl flow/port_mar
 $(BUILD)/5_3_eco_port.odb: $(BUILD)/eco_port.hash
 	$(call eco_run,shift,5_2_eco,5_3_eco_port,eco_port)
 
+# The clock mux's rise-fall trim from flow/mux_trim.tsv (made by scripts/mux_trim.py), whose
+# nets the fast round routes.
+$(eval $(call hash,mux_trim,$(BUILD)/5_3_eco_port.odb flow/mux_trim.tcl flow/mux_trim.tsv flow/corners.tcl flow/routing.tcl))
+$(BUILD)/5_3_mux_trim.odb: $(BUILD)/mux_trim.hash
+	ECO_IN=$(BUILD_DIR)/5_3_eco_port.odb ECO_OUT=$(BUILD_DIR)/5_3_mux_trim.odb $(OPENROAD) flow/mux_trim.tcl 2>&1 | tee $(BUILD)/logs/mux_trim.log
+
 # Hold at FF alone in each mode, as sign-off loads it, then one detailed route of what changed.
 fast_run = MODE=$(1) SDC_FILE=$(abspath constraints/$(1).sdc) ECO_IN=$(BUILD_DIR)/$(2).odb SPEF_IN=$(BUILD_DIR)/5_3_eco_port.spef \
   ECO_OUT=$(BUILD_DIR)/$(3).odb $(OPENROAD) flow/eco_fast.tcl 2>&1 | tee $(BUILD)/logs/$(3).log
-$(eval $(call hash,eco_fast,$(BUILD)/5_3_eco_port.odb flow/eco_fast.tcl flow/hold_leftovers.tcl flow/eco_route.tcl flow/port_margin.tcl flow/corners.tcl flow/routing.tcl constraints/mode_a.sdc constraints/mode_b.sdc constraints/shift.sdc))
+$(eval $(call hash,eco_fast,$(BUILD)/5_3_mux_trim.odb flow/eco_fast.tcl flow/hold_leftovers.tcl flow/eco_route.tcl flow/port_margin.tcl flow/corners.tcl flow/routing.tcl constraints/mode_a.sdc constraints/mode_b.sdc constraints/shift.sdc))
 $(BUILD)/5_5_eco_fast.odb: $(BUILD)/eco_fast.hash
-	$(call fast_run,shift,5_3_eco_port,5_4_fast_shift)
+	$(call fast_run,shift,5_3_mux_trim,5_4_fast_shift)
 	$(call fast_run,mode_a,5_4_fast_shift,5_4_fast_mode_a)
 	$(call fast_run,mode_b,5_4_fast_mode_a,5_4_fast_mode_b)
 	$(call eco_run,mode_a,5_4_fast_mode_b,5_5_eco_fast,eco_route)
@@ -232,6 +245,7 @@ grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_2_eco.odb
 eco-port: $(BUILD)/5_3_eco_port.odb
+mux-trim: $(BUILD)/5_3_mux_trim.odb
 eco-fast: $(BUILD)/5_5_eco_fast.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
