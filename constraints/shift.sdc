@@ -21,8 +21,10 @@ set_case_analysis 0 [get_ports {clk_a clk_b}]
 # D paths between the register, decoder and core trees, which are asynchronous in function,
 # and hold repair would load them with buffers. Register-to-register paths into D pins and
 # into the SRAM inputs, whose contents shift leaves undefined anyway, get no hold check in
-# this mode. SI paths and port paths keep theirs, and the scan flush simulation shifts every
-# chain with D ignored.
+# this mode. SI paths and port paths keep theirs.
+# Cover: the scan flush run on the final netlist (make scan-flush) asserts SE high on every
+# SDFH at every scan_clk edge of shift and drives every D pin with new random values in every
+# shift cycle, and every chain must still flush exactly.
 set capture_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
 foreach macro [get_cells -quiet -hierarchical -filter "ref_name =~ fake*"] {
     foreach pin [get_pins -of_objects $macro -filter "direction == input"] {

@@ -501,6 +501,18 @@ of a chain inverts. A bit at ``scan_in`` reaches ``scan_out`` after as many
 odd. The clock mux's select flops, its leg reset synchronizers and the core
 reset synchronizer have an asynchronous reset or set and are not on a chain.
 
+Shift cuts the hold check of register paths into every SDFH D pin and SRAM
+input, because with SE high the SDFH takes SI alone. The scan flush
+simulation of the final netlist (``make scan-flush``) covers that exception.
+At every rising edge of ``scan_clk`` in shift it requires the SE pin of every
+SDFH to be 1, so an unknown or floating value fails too. A quarter period
+after each edge it forces every SDFH D pin to a new random value, and every
+chain must still flush exactly. On the 1.1 layout this covered 9,276 SDFH
+cells over 1,723 shift cycles. A run with the SE pins of one chain held low
+for a single cycle (``--drop-se 2``) failed both the SE check and that
+chain's flush. The SRAM inputs are not forced, since their contents are
+undefined after shift.
+
 Hand-off views
 --------------
 

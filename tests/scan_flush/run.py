@@ -211,6 +211,11 @@ def is_scan_flop(cell):
     return base is not None and base.startswith("SDF")
 
 
+def is_sdfh(cell):
+    base = base_cell(cell)
+    return base is not None and base.startswith("SDFH")
+
+
 # Inversion of a repeater cell, or None for any other cell.
 def repeater(cell):
     base = base_cell(cell)
@@ -384,7 +389,10 @@ def model_files(work):
 
 
 # Every threshold flavour of a cell maps to the kit's RVT model, the only one that it ships.
-def simulation_netlist(text, netlist, models, path):
+# Icarus merges a port with the net outside it, so a force on an SDFH pin would reach every
+# other load of that net. The D and SE pins of every SDFH therefore take their nets through a
+# continuous assignment of their own in the simulated copy.
+def simulation_netlist(text, netlist, models, path, sdfh):
     known = set()
     for model in models:
         known |= module_names(model)
@@ -400,6 +408,28 @@ def simulation_netlist(text, netlist, models, path):
             missing.add(instance.cell)
     if missing:
         raise CheckError("no simulation model for %s" % ", ".join(sorted(missing)))
+
+    # PRIVATE PIN NETS
+    if re.search(r"\bscan_flush_", text):
+        raise CheckError("the netlist already uses names beginning with scan_flush_")
+    declarations = []
+    assignments = []
+    for index, position in enumerate(sdfh):
+        instance = netlist.instances[position]
+        for pin in ("D", "SE"):
+            _, start, end = instance.pins.get(pin, (None, None, None))
+            if start is None:
+                raise CheckError("pin %s of %s is open" % (pin, instance.name))
+            net = "scan_flush_%s_%d" % (pin.lower(), index)
+            edits.append(((start, end), net))
+            declarations.append("\n wire %s;" % net)
+            assignments.append(" assign %s = %s ;\n" % (net, text[start:end]))
+    header = re.search(r"^\s*module\b[^;]*;", text, re.M)
+    end_of_module = text.rfind("endmodule")
+    if header is None or end_of_module < header.end():
+        raise CheckError("the netlist's module header or end was not found")
+    edits.append(((header.end(), header.end()), "".join(declarations)))
+    edits.append(((end_of_module, end_of_module), "".join(assignments)))
     pieces = []
     last = 0
     for (start, end), replacement in sorted(edits):
@@ -411,13 +441,55 @@ def simulation_netlist(text, netlist, models, path):
         out.write("".join(pieces))
 
 
+def hierarchical(instance):
+    return instance.name + " " if instance.name.startswith("\\") else instance.name
+
+
 def probes(netlist, chains, path):
     lines = []
     for domain, index in sorted(PROBE_CHAINS.items()):
-        name = netlist.instances[chains[index].flops[0]].name
-        if name.startswith("\\"):
-            name += " "
+        name = hierarchical(netlist.instances[chains[index].flops[0]])
         lines.append("assign %s_flop_clk = dut.%s.CLK;\n" % (domain, name))
+    with open(path, "w") as out:
+        out.writelines(lines)
+
+
+# SHIFT CHECKS
+# The include lists every SDFH by its index in the SE vector, the forces that drive its D pin
+# from the bench's random vector and, for one chain only, the forces that drop its SE pins.
+def shift_pins(netlist, sdfh, dropped, path):
+    names = [hierarchical(netlist.instances[position]) for position in sdfh]
+    lines = ["localparam int SDFH_COUNT = %d;\n" % len(sdfh),
+             "localparam int DROP_COUNT = %d;\n\n" % len(dropped)]
+
+    lines.append("wire [SDFH_COUNT-1:0] se_pins = {\n")
+    lines.append(",\n".join("  dut.%s.SE" % name for name in reversed(names)))
+    lines.append("\n};\n\n")
+
+    lines.append("function automatic string sdfh_name(input int index);\n  case (index)\n")
+    for index, position in enumerate(sdfh):
+        label = netlist.instances[position].name.lstrip("\\").replace("\\", "\\\\").replace('"', '\\"')
+        lines.append('    %d: return "%s";\n' % (index, label))
+    lines.append('    default: return "?";\n  endcase\nendfunction\n\n')
+
+    # Each pin's bit is taken from a 32-bit word, because Icarus loads the whole vector for
+    # every bit select of it.
+    lines.append("task automatic force_d(input logic [SDFH_COUNT-1:0] values);\n  logic [31:0] word;\n")
+    for index, name in enumerate(names):
+        if index % 32 == 0:
+            lines.append("  word = values[%d:%d];\n" % (min(index + 31, len(names) - 1), index))
+        lines.append("  if (word[%d]) force dut.%s.D = 1'b1; else force dut.%s.D = 1'b0;\n"
+                     % (index % 32, name, name))
+    lines.append("endtask\n\ntask automatic release_d();\n")
+    for name in names:
+        lines.append("  release dut.%s.D;\n" % name)
+    for task, statement in (("drop_se", "force dut.%s.SE = 1'b0;"), ("restore_se", "release dut.%s.SE;")):
+        lines.append("endtask\n\ntask automatic %s();\n" % task)
+        for position in dropped:
+            lines.append("  " + statement % hierarchical(netlist.instances[position]) + "\n")
+        if not dropped:
+            lines.append("  ;\n")
+    lines.append("endtask\n")
     with open(path, "w") as out:
         out.writelines(lines)
 
@@ -460,6 +532,8 @@ def main():
     parser.add_argument("--break", dest="damage", choices=("si", "se"),
                         help="simulate a copy with the middle flop of one chain cut out (si) or held in capture (se)")
     parser.add_argument("--break-chain", type=int, default=2)
+    parser.add_argument("--drop-se", type=int, metavar="CHAIN",
+                        help="force the SE pins of one chain low for one shift cycle in the middle of the flush")
     arguments = parser.parse_args()
     start = time.time()
     netlist_path = os.path.join(ROOT, arguments.netlist)
@@ -469,6 +543,8 @@ def main():
             raise CheckError("--extra must be at least 16 cycles")
         if not 0 <= arguments.break_chain < CHAINS:
             raise CheckError("--break-chain must name a chain from 0 to %d" % (CHAINS - 1))
+        if arguments.drop_se is not None and not 0 <= arguments.drop_se < CHAINS:
+            raise CheckError("--drop-se must name a chain from 0 to %d" % (CHAINS - 1))
         os.makedirs(work, exist_ok=True)
         if not os.path.isfile(netlist_path):
             raise CheckError("netlist %s is missing" % netlist_path)
@@ -508,11 +584,29 @@ def main():
             if not chains[index].flops:
                 raise CheckError("chain %d holds no flop" % index)
 
+        # SDFH CELLS
+        sdfh = [position for position, instance in enumerate(netlist.instances) if is_sdfh(instance.cell)]
+        if not sdfh:
+            raise CheckError("the netlist holds no SDFH cell")
+        chained = [position for chain in chains for position in chain.flops]
+        if len(sdfh) != len(chained) or set(sdfh) != set(chained):
+            raise CheckError("the netlist holds %d SDFH cells and its chains %d flops, which must be the same cells" % (
+                len(sdfh), len(chained)))
+        macros = sum(instance.cell.startswith("fake") for instance in netlist.instances)
+        print("%d SDFH cells, the same cells as the %d chain stages" % (len(sdfh), len(chained)))
+        print("SRAM inputs are not forced: the %d macros are written with whatever the chains hold, "
+              "and their contents are undefined after shift" % macros)
+
         # PATTERN
         longest = max(len(chain.flops) for chain in chains)
         cycles = longest + arguments.extra
         generator = random.Random(arguments.seed)
         pattern = [generator.getrandbits(CHAINS) for _ in range(cycles)]
+        drop_cycle = cycles // 2
+        dropped = chains[arguments.drop_se].flops if arguments.drop_se is not None else []
+        if dropped:
+            print("SE of the %d SDFH cells of chain %d is forced low for shift cycle %d alone" % (
+                len(dropped), arguments.drop_se, drop_cycle))
         pattern_path = os.path.join(work, "pattern.txt")
         with open(pattern_path, "w") as out:
             out.writelines("{:08b}\n".format(word) for word in pattern)
@@ -520,8 +614,9 @@ def main():
         # SIMULATION
         models = model_files(work)
         simulated = os.path.join(work, "netlist.v")
-        simulation_netlist(text, netlist, models, simulated)
+        simulation_netlist(text, netlist, models, simulated, sdfh)
         probes(netlist, chains, os.path.join(work, "probes.vh"))
+        shift_pins(netlist, sdfh, dropped, os.path.join(work, "shift_pins.vh"))
         image = os.path.join(work, "scan_flush_tb.vvp")
         if os.path.exists(image):
             os.remove(image)
@@ -532,8 +627,11 @@ def main():
         if os.path.exists(stream_path):
             os.remove(stream_path)
         log = os.path.join(work, "run.log")
-        output = run(["vvp", "-n", image, "+pattern=" + pattern_path, "+stream=" + stream_path,
-                      "+cycles=%d" % cycles], log, 900)
+        plusargs = ["+pattern=" + pattern_path, "+stream=" + stream_path, "+cycles=%d" % cycles,
+                    "+seed=%d" % arguments.seed]
+        if dropped:
+            plusargs.append("+drop_se=%d" % drop_cycle)
+        output = run(["vvp", "-n", image, *plusargs], log, 900)
         lines = output.splitlines()
         bench = [line for line in lines if line.startswith("BENCH")]
         for line in lines:
@@ -557,6 +655,23 @@ def main():
                 failures.append("chain %d" % chain.index)
         if failures:
             failures = ["%s did not flush" % ", ".join(failures)]
+
+        # SHIFT COUNTS
+        counts = [re.match(r"shift checks: SE of (\d+) SDFH pins at (\d+) rising edges, D of (\d+) pins forced "
+                           r"(\d+) times\Z", line) for line in lines]
+        counts = [match for match in counts if match]
+        if len(counts) != 1:
+            raise CheckError("; ".join(failures + ["the bench reported no count of its shift checks (log %s)" % log]))
+        se_pins, edges, d_pins, updates = (int(value) for value in counts[0].groups())
+        print("SE checked high on %d SDFH pins at %d rising edges of scan_clk (%d pin checks)" % (
+            se_pins, edges, se_pins * edges))
+        print("D forced on %d SDFH pins to new random values %d times, once before each edge and once after the last" % (
+            d_pins, updates))
+        expected = (len(sdfh), cycles, len(sdfh), cycles + 1)
+        if (se_pins, edges, d_pins, updates) != expected:
+            failures.append("the shift checks covered %d SE pins, %d edges, %d D pins and %d updates "
+                            "where %d, %d, %d and %d are due" % (se_pins, edges, d_pins, updates, *expected))
+
         if bench == ["BENCH PASS"]:
             print("after the core reset: clk_a, dec_clk and reg_clk clock the probed flops, and no control output is unknown")
         else:

@@ -133,6 +133,9 @@ module scan_flush_tb;
   wire reg_flop_clk;
   `include "probes.vh"
 
+  // SDFH PIN LIST
+  `include "shift_pins.vh"
+
   // FAILURES
   int errors = 0;
   task automatic fail(input string message);
@@ -196,6 +199,63 @@ module scan_flush_tb;
     scan_clk = 1'b0;
   endtask
 
+  // SDFH PINS IN SHIFT
+  localparam int RANDOM_WORDS = (SDFH_COUNT + 31) / 32;
+
+  bit shifting = 1'b0;
+  bit d_fresh = 1'b0;
+  logic [32*RANDOM_WORDS-1:0] d_random;
+  integer d_seed = 1;
+  int drop_cycle = -1;
+  int shift_edges = 0;
+  int d_updates = 0;
+
+  task automatic new_d();
+    for (int word = 0; word < RANDOM_WORDS; word++)
+      d_random[32*word +: 32] = $random(d_seed);
+    force_d(d_random[SDFH_COUNT-1:0]);
+    d_updates++;
+    d_fresh = 1'b1;
+  endtask
+
+  task automatic check_shift_edge();
+    int first;
+    int count;
+    shift_edges++;
+    if (&se_pins !== 1'b1) begin
+      first = -1;
+      count = 0;
+      for (int n = 0; n < SDFH_COUNT; n++) begin
+        if (se_pins[n] !== 1'b1) begin
+          if (first < 0)
+            first = n;
+          count++;
+        end
+      end
+      fail($sformatf("SE of %s is %b at a rising edge of scan_clk, and %0d SDFH SE pins in all are not 1",
+                     sdfh_name(first), se_pins[first], count));
+    end
+    if (!d_fresh)
+      fail("the SDFH D pins kept the values of the last shift cycle");
+    d_fresh = 1'b0;
+  endtask
+
+  // New D values and the SE drop go in a quarter period after a rising edge of scan_clk, so they
+  // never share a time step with an edge.
+  always @(posedge scan_clk) begin
+    if (shifting) begin
+      check_shift_edge();
+      #(HALF_SCAN / 2.0);
+      if (shifting) begin
+        new_d();
+        if (shift_edges == drop_cycle)
+          drop_se();
+        if (shift_edges == drop_cycle + 1)
+          restore_se();
+      end
+    end
+  end
+
   // SEQUENCE
   initial begin
     if (!$value$plusargs("pattern=%s", pattern_file) || !$value$plusargs("stream=%s", stream_file)
@@ -205,6 +265,11 @@ module scan_flush_tb;
     end
     if (cycles < 1 || cycles > CYCLES_MAX) begin
       $display("BENCH FAIL: %0d shift cycles is outside 1 to %0d", cycles, CYCLES_MAX);
+      $finish;
+    end
+    void'($value$plusargs("seed=%d", d_seed));
+    if ($value$plusargs("drop_se=%d", drop_cycle) && (DROP_COUNT == 0 || drop_cycle < 1 || drop_cycle >= cycles)) begin
+      $display("BENCH FAIL: SE of %0d SDFH pins cannot be dropped at shift cycle %0d", DROP_COUNT, drop_cycle);
       $finish;
     end
     $readmemb(pattern_file, pattern, 0, cycles - 1);
@@ -243,12 +308,18 @@ module scan_flush_tb;
     // SHIFT
     // A word is recorded before the scan_in word of the same cycle is applied, so scan_out of
     // cycle n + L shows scan_in of cycle n on a chain of L flops.
+    shifting = 1'b1;
+    new_d();
     for (int n = 0; n < cycles; n++) begin
       $fdisplay(stream, "%b", scan_out);
       scan_in = pattern[n];
       scan_pulse();
     end
     $fclose(stream);
+    shifting = 1'b0;
+    release_d();
+    $display("shift checks: SE of %0d SDFH pins at %0d rising edges, D of %0d pins forced %0d times",
+             SDFH_COUNT, shift_edges, SDFH_COUNT, d_updates);
 
     // LEAVE SHIFT
     #(20.0 * NS);
