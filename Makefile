@@ -270,15 +270,18 @@ signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	for net in VDD VSS; do \
 	  python3 scripts/drop_map.py build/signoff/cwr/ir/$$net.voltage.csv --net $$net --png build/figures/ir_$$net.png || status=1; \
 	done; \
-	$(MAKE) --no-print-directory power || status=1; \
-	$(MAKE) --no-print-directory scan-flush || status=1; \
-	$(MAKE) --no-print-directory figures || status=1; \
-	$(MAKE) --no-print-directory clock-switch four-state parked-clock || status=1; \
-	$(MAKE) --no-print-directory clock-switch-layout || status=1; \
-	$(MAKE) --no-print-directory shift-view || status=1; \
-	DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory -k -j $(OWN_JOBS) --output-sync=target own-checks || status=1; \
 	exit $$status
+
+# The own checks of the final layout run side by side after the sign-off run, whose extraction
+# and activity they read, and each runs to its end whatever the others give.
+OWN_JOBS = 4
+OWN_CHECKS = power scan-flush figures clock-switch four-state parked-clock clock-switch-layout shift-view \
+             floorplan-final handoff
+.PHONY: own-checks floorplan-final
+own-checks: $(OWN_CHECKS)
+floorplan-final: $(BUILD)/6_final.odb
+	DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 release: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	$(SIGNOFF) --release --out build/signoff/release -j $(THREADS)

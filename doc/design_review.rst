@@ -6,7 +6,9 @@ reviewers who had no part in it. Each row below is a fault shown with a worked
 case, and each fix is part of the design as built. Rows R1 to R12 come from
 that review. Rows S1 to S6 come from a second reading of the fixed plan, and
 S7 from the first gate-level runs, and S8 from the first sign-off's crossing
-check. Rows C1 to C4 come from a review of the NAND-based clock mux as built.
+check. Rows C1 to C4 come from a review of the NAND-based clock mux as built,
+and rows M1 to M5 from a review of a change to matched inverting pairs in the
+mux, which was dropped for a trim on the routed nets.
 Where a row names a bench run, the run
 checks the case against the reference model or the port rules of the
 interface specification.
@@ -394,3 +396,88 @@ Checked and found to hold
 * In ``shift``, ``test_mode`` at 1 on its port is enough. ``scan_clk`` reaches
   the core clock pins through the scan NAND2 and the merge, and the select
   and reset flops run on ``scan_clk``.
+
+Matched inverting pairs, considered
+-----------------------------------
+
+Release 1.1 left a 443.34 ps high phase at the mux output at SS. The change
+reviewed here built the ``clk_a`` path from pairs of identical inverting
+stages, so that each pair would cancel its own rise-fall difference. The
+review used table look-ups in the kit's SLVT Liberty at SS, TT and FF with
+lumped loads and the SDC's BUFx4 driver at the port. Its model gave the 1.1
+port buffer -1.90 / -0.24 ps (SS / FF) against the measured -1.53 /
+-0.16 ps, so its figures hold to about 1 ps. The change was dropped. The
+mux keeps its NAND2 legs and NAND3 merge, and the port stage and drive
+strengths are chosen from the routed nets instead (``flow/mux_trim.tsv``,
+made by ``scripts/mux_trim.py``, put in by ``flow/mux_trim.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - A NAND3x1 leg and merge at 2.69 fF with ``clk_a`` on pin A. The leg
+       sees 9.3 ps slews and the merge sees the leg's 32.9 ps rise and
+       23.5 ps fall, so the pair leaves +0.67 ps at SS (+0.41 to +1.21 ps
+       over 1 to 4 fF, alike at TT and FF). With the port buffer as built the
+       low phase becomes the short one, at 443.21 ps.
+     - serious
+     - The residual is a signed sum over every stage, port stage included,
+       and it is trimmed on the extracted loads so that the worst corner is
+       smallest.
+     - clock switch simulation on the layout at SS, TT and FF with the sum
+       per stage, against the trim table's row
+   * - M2
+     - A pair of non-inverting buffers at the port adds the errors
+       (-3.36 ps at SS) and 15.5 ps of insertion. An inverter pair still
+       leaves -0.87 / -0.43 / -0.21 ps, because the driver's 16.5 ps slew
+       differs from the first inverter's.
+     - serious
+     - The port stage is the trim element, chosen together with the leg and
+       merge from 11 buffers and 81 inverter pairs.
+     - as M1
+   * - M3
+     - Leg loads of 2.19 / 2.69 / 3.19 fF against the merge's 2.69 fF give
+       +1.20 / +0.67 / +0.18 ps at SS, so a load tolerance of 0.5 fF alone
+       exceeds the aim.
+     - serious
+     - Loads and slews are taken from the sign-off extraction of the routed
+       nets, not matched by rule.
+     - as M1
+   * - M4
+     - Padding the leg to the merge's load and a buffer pair at the port add
+       26.8 ps at SS (345.9 ps, or 355.9 ps with 10 ps of tree movement,
+       against 350 ps). An extra ``clk_b`` stage costs 16 to 20 ps.
+     - serious
+     - No stage is added on the ``clk_b`` path, and the trim may move the
+       insertion from either source by at most 15 ps at SS.
+     - insertion from ``clk_a`` and ``clk_b`` at SS and FF after the trim
+       (``make figures``)
+   * - M5
+     - A BUFx4f between a leg latch's clock and its gate's clock pin gives a
+       clock-gating hold of -1.1 ps at FF (latch clock-to-Q 17.0 ps early
+       against 10.1 ps late and 8 ps uncertainty), and the enable can rise
+       while the gate's clock is high.
+     - minor
+     - Nothing stands between a leg latch's clock and its gate. The port
+       stage drives the leg's NAND2 and its select clock mux from one net,
+       and the flow's clock-gating checks stay on.
+     - clock-gating hold in the sign-off record run
+
+The review also found these to hold:
+
+* Each output edge of a pair passes one rise arc and one fall arc.
+* The kit's NAND3 arcs carry no state conditions.
+* An idle NAND leg rests at 1 into the NAND merge, and case analysis keeps
+  the merge's other inputs constant in ``mode_a`` and ``mode_b``.
+* Skew is unaffected, since one tree sits behind the mux.
+* The switch gap is longer than two synchronizer cycles.
+
+The model gives the external driver a rise-fall difference of its own of
+-6.3 / -2.7 / -1.0 ps at SS / TT / FF. That part belongs to the chip, and the
+switch run starts at the ``clk_a`` pin with a 50% source.

@@ -262,7 +262,7 @@ The 1.4 to 2.2 ps at outputs is ``write_timing_model``'s own, as at 1.0.
 The clean run
 -------------
 
-The build ran in ``/work`` on a clean clone with ``build/`` empty, 8
+The build ran on a clean clone with ``build/`` empty, 8
 threads, at commit ae9fbb5. It did not run in one piece:
 
 .. list-table::

@@ -219,10 +219,10 @@ from ``DB``, ``SPEF``, ``CORNER`` and ``SDC`` (``SCAN_LEG_OPEN=1`` for the
 flow form, ``LIBERTY_DIR`` for sign-off's Liberty copies). Sourced at the end
 of a copy of sign-off's ``sta.tcl``, it reads that session instead. It failed
 as it should on a missing database, on a file that is no SPEF, and on the
-mode A SDC::
+mode A SDC (the build folder's path is written as <build>)::
 
-    FAIL  no DB file at '/var/cache/cwr-clean/signoff/release/layout/missing.odb'
-    FAIL  /var/cache/cwr-clean/signoff/release/layout/export.tcl has no DIVIDER line
+    FAIL  no DB file at '<build>/signoff/release/layout/missing.odb'
+    FAIL  <build>/signoff/release/layout/export.tcl has no DIVIDER line
     FAIL  no clock named scan_clk
 
 What was not checked
