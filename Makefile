@@ -161,6 +161,16 @@ shift-view: $(BUILD)/6_final.odb
 	    $(OPENROAD) scripts/shift_view.tcl 2>&1 | tee build/figures/shift_view_$$corner.log || exit 1; \
 	done
 
+# Capture (test_mode 1, scan_en 0) at SS and FF for each pair of clock trees, on the sign-off
+# run's extraction. It is a report, so negative slack does not fail it.
+.PHONY: capture
+capture: $(BUILD)/6_final.odb
+	mkdir -p build/figures
+	for corner in SS FF; do \
+	  DB=$(BUILD_DIR)/6_final.odb SPEF=build/signoff/cwr/parasitics/$$corner.spef CORNER=$$corner OUT_DIR=build/figures \
+	    $(OPENROAD) scripts/capture.tcl 2>&1 | tee build/figures/capture_$$corner.log || exit 1; \
+	done
+
 # The clock switch at random phase on the final netlist, with the clock path's delays at SS, TT
 # and FF from the parasitics that the sign-off run extracted.
 clock-switch-layout: $(BUILD)/6_final.odb
@@ -276,7 +286,7 @@ signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 # The own checks of the final layout run side by side after the sign-off run, whose extraction
 # and activity they read, and each runs to its end whatever the others give.
 OWN_JOBS = 4
-OWN_CHECKS = power scan-flush figures clock-switch four-state parked-clock clock-switch-layout shift-view \
+OWN_CHECKS = power scan-flush figures clock-switch four-state parked-clock clock-switch-layout shift-view capture \
              floorplan-final handoff
 .PHONY: own-checks floorplan-final
 own-checks: $(OWN_CHECKS)

@@ -124,12 +124,48 @@ The ``clk_a`` and ``clk_b`` legs are a NAND2x2 of the source and an enable
 that a DLLx1 latch holds while the leg's select clock is high, the scan leg
 is a NAND2x2 of ``scan_clk`` and ``test_mode``, and a NAND3x1 merges the
 three, with the ``clk_a`` leg on its pin A. A BUFx16f beside the merge drives
-the tree, so that the merge's load stays near the 2.8 fF at which its rise
-and fall balance. On the final netlist of release 1.1 a 50% ``clk_a`` gives
-a high phase of 443.34 ps at SS, 443.66 ps at TT and 444.05 ps at FF at the
-mux output, so the mux moves the duty by 1.1 ps at most. The residual of each
-stage is in the run record of release 1.1. By a leaf the tree's buffers add
-about 10 ps more the other way (low phase 434.6 ps at SS).
+the tree. The ``clk_a`` port drives the leg through a BUFx2.
+
+The phase at the mux output is the signed sum of every stage's rise-fall
+difference on the ``clk_a`` path, port stage included. We chose the port
+stage and the leg and merge drive strengths from the routed nets of release
+1.1 so that the worst of SS, TT and FF is smallest (``flow/mux_trim.tsv``,
+368 candidates), and the flow puts the choice in after the port ECO round.
+The switch run on the final netlist starts at the ``clk_a`` pin with an
+exactly 50% source. On the 1.2 layout it gives these shortest phases at the
+mux output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - corner
+     - predicted residual (ps)
+     - measured residual (ps)
+     - high phase (ps)
+     - low phase (ps)
+   * - SS
+     - +0.042
+     - +0.041
+     - 444.40
+     - 444.48
+   * - TT
+     - -0.047
+     - -0.048
+     - 444.49
+     - 444.39
+   * - FF
+     - -0.063
+     - -0.064
+     - 444.50
+     - 444.38
+
+So the mux moves the duty by 0.06 ps at most, and switching adds no shorter
+pulse. A 50% source cannot give exactly half a period at every corner,
+because the sum moves with each corner's tables. The external driver's own
+rise-fall difference is the chip's, and it is larger: about 6 ps at SS for
+the BUFx4 driver that the SDC assumes. By a leaf the tree's buffers add
+about 10 ps the other way (low phase 433.6 ps at SS).
 
 The latches need their clocks to run or to stop low, and the chip must keep
 these levels:
@@ -447,13 +483,18 @@ because the workload runs without cell delays.
 Test mode and scan
 ------------------
 
-The tester enters and leaves shift in this order:
+The tester enters and leaves test mode in this order:
 
 #. With the block out of reset, set ``clk_sel`` to 1, and hold it and all
-   four resets at 1 until shift is over.
+   four resets at 1 until the test is over.
 #. Raise ``test_mode``, then ``scan_en``. Only ``scan_en`` may move while
-   ``test_mode`` is high.
+   ``test_mode`` is high, and only while ``scan_clk`` is low, because neither
+   test constraint set times its path to the flip-flops.
 #. Shift on ``scan_clk`` at up to 100 MHz.
+#. To capture, lower ``scan_en``, give one ``scan_clk`` pulse, and raise
+   ``scan_en`` again before the next shift. The next shift unloads the
+   capture, and the bits of the masked flip-flops listed under Capture are
+   not compared.
 #. Lower ``scan_en``, then ``test_mode``, then return ``clk_sel`` to its
    functional value.
 #. Pulse ``core_rst_n`` for at least 40 ns. The legs can cut a pulse while
@@ -512,6 +553,213 @@ cells over 1,723 shift cycles. A run with the SE pins of one chain held low
 for a single cycle (``--drop-se 2``) failed both the SE check and that
 chain's flush. The SRAM inputs are not forced, since their contents are
 undefined after shift.
+
+Capture
+~~~~~~~
+
+A capture pulse clocks all three trees at once. ``test_mode`` puts
+``scan_clk`` on the core tree through the scan leg of the glitch-free mux and
+on the ``dec_clk`` and ``reg_clk`` trees through their test muxes, and no pin
+selects one tree alone. Capturing one domain at a time would need
+``test_mode`` low during the pulse, which the order above does not allow and
+which costs a core reset each time. Every capture pulse therefore reaches all
+domains, and the flip-flops that cannot capture reliably are masked.
+
+The trees' insertion from ``scan_clk`` differs. At SS the latest sink sees
+342.4 ps on the core tree, 201.5 ps on the ``dec_clk`` tree and 170.3 ps on
+the ``reg_clk`` tree (``make figures``). A path launched on an early tree and
+captured on the core tree loses that difference in hold. In function these
+paths cross between asynchronous domains through synchronizers, so sign-off
+does not time them and hold repair never sees them.
+
+``make capture`` times capture with the shift constraints, ``scan_en`` at 0
+and the D and SRAM paths included, and only reports. It fails only when it
+cannot run. The table gives the worst slack and the failing endpoints for
+each pair of trees at the 100 MHz ``scan_clk``, on the 1.2 layout with the
+sign-off run's extraction. Rows with an SRAM rest on the macros' typical view
+and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 12 11 9 12 11 9
+
+   * - launch
+     - capture
+     - setup SS (ps)
+     - hold SS (ps)
+     - failing SS
+     - setup FF (ps)
+     - hold FF (ps)
+     - failing FF
+   * - core
+     - core
+     - 8,886.4
+     - 20.0
+     - 0
+     - 9,174.2
+     - 3.0
+     - 0
+   * - core
+     - core SRAMs (estimate)
+     - 9,036.4
+     - 53.4
+     - 0
+     - 9,312.1
+     - 3.0
+     - 0
+   * - core SRAMs (estimate)
+     - core
+     - 9,238.3
+     - 122.1
+     - 0
+     - 9,335.0
+     - 126.7
+     - 0
+   * - core
+     - ``dec_clk``
+     - 9,415.8
+     - 111.5
+     - 0
+     - 9,531.4
+     - 58.0
+     - 0
+   * - core
+     - ``reg_clk``
+     - 9,371.6
+     - 138.5
+     - 0
+     - 9,504.2
+     - 87.5
+     - 0
+   * - ``dec_clk``
+     - core
+     - 9,620.1
+     - -71.9
+     - 9
+     - 9,666.0
+     - -62.9
+     - 9
+   * - ``dec_clk``
+     - ``dec_clk``
+     - 9,251.5
+     - 30.8
+     - 0
+     - 9,452.7
+     - 5.7
+     - 0
+   * - ``dec_clk``
+     - FIFO register files (estimate)
+     - 9,230.7
+     - 55.5
+     - 0
+     - 9,417.3
+     - 3.9
+     - 0
+   * - ``reg_clk``
+     - core
+     - 9,189.9
+     - -53.7
+     - 320
+     - 9,409.9
+     - -75.9
+     - 370
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 9,039.2
+     - 32.4
+     - 0
+     - 9,315.5
+     - 9.5
+     - 0
+   * - mux select flops
+     - mux select flops
+     - 9,558.6
+     - 35.5
+     - 0
+     - 9,626.4
+     - 11.7
+     - 0
+
+Port paths keep the shift budgets, and no port endpoint fails at either
+corner. Every failing endpoint is a hold check at the D pin of a core
+flip-flop launched from the ``reg_clk`` or ``dec_clk`` tree.
+
+The test program masks every core flip-flop that the ``reg_clk`` or
+``dec_clk`` tree reaches, 401 in all. This includes the flip-flops that pass
+on this layout, because their hold margin is at most 151 ps and moves with
+each layout. ``make capture`` lists every failing check and every check
+between trees in ``build/figures/capture_SS_endpoints.txt`` and
+``capture_FF_endpoints.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 13 13
+
+   * - core flip-flops
+     - launched on
+     - flip-flops
+     - failing SS
+     - failing FF
+   * - ``u_regs/cfg_pilots``
+     - ``reg_clk``
+     - 256
+     - 242
+     - 256
+   * - ``u_regs/prof_wr_data``
+     - ``reg_clk``
+     - 64
+     - 41
+     - 64
+   * - ``u_regs/cfg_cwsize``
+     - ``reg_clk``
+     - 32
+     - 32
+     - 32
+   * - ``u_regs/core_result``
+     - ``reg_clk``
+     - 16
+     - 0
+     - 0
+   * - ``u_regs/prof_wr_addr``
+     - ``reg_clk``
+     - 8
+     - 0
+     - 8
+   * - ``u_regs/cfg_k``
+     - ``reg_clk``
+     - 4
+     - 2
+     - 4
+   * - ``u_regs/sticky``
+     - ``reg_clk``
+     - 4
+     - 0
+     - 0
+   * - ``u_regs/cfg_enable``, ``enable_copy``, ``config_hold``,
+       ``core_ack``, ``core_armed``, ``core_busy``, ``cfg_valid``
+     - ``reg_clk``
+     - 7
+     - 2
+     - 5
+   * - first stage of ``u_regs/u_req_sync``
+     - ``reg_clk``
+     - 1
+     - 1
+     - 1
+   * - first stage of ``u_fifo/u_read_pointer_sync``
+     - ``dec_clk``
+     - 7
+     - 7
+     - 7
+   * - first stage of ``u_fifo/u_read_flag_sync``
+     - ``dec_clk``
+     - 2
+     - 2
+     - 2
+
+Whatever their timing, the flip-flops that take SRAM read data and the
+``dec_data`` outputs capture the macros' contents, which shift leaves
+undefined, so the test program treats them as unknown.
 
 Hand-off views
 --------------
@@ -592,9 +840,10 @@ Known limits
   models written from the LEF.
 * The kit has no antenna rules, so the block has no antenna check, and the
   sign-off's LVS compares the GDS's pins and nets with the database.
-* The shortest phase at the clock mux's output is 1.1 ps under half the
-  ``clk_a`` period at SS (443.34 ps against 444.44 ps) and 0.39 ps under at
-  FF, for a source at exactly 50% duty. Switching adds no shorter pulse.
+* The shortest phase at the clock mux's output is 0.04 to 0.06 ps under
+  half the ``clk_a`` period at SS, TT and FF (444.38 ps at FF against
+  444.44 ps), for a source at exactly 50% duty. Switching adds no shorter
+  pulse.
 * The shift Liberty views carry a bound for the derates and are not
   compared with the block's port timing, because the timer's search from a
   single shift port does not end.
