@@ -807,19 +807,21 @@ out, so we raise its tables to the block's own derated port timing:
 * The clock tree arcs of the clock pins are scaled by the same 5%, down for
   the minimum and up for the maximum.
 
-In shift the timer's search from a single port does not end, so the shift
-views cannot take the port timing. On the 1.1 layout, where ``scan_clk``
-clocks the whole core tree with ``test_mode`` at 1, the first report from a
-port had not ended after eight minutes, following a full search that took
-under one, so the shift views are still not compared. Each of their arcs is raised by a bound
-instead, which takes the data delay as the arc plus the latest clock tree
-arc of its clock (less the arc, for hold) and gives outputs the SRAMs' 10%.
-On the release layout's functional views the same bound is never optimistic
-by more than 1 ps and is pessimistic by up to 32 ps.
+The port timing leaves out every port that its mode's SDC holds constant, in
+shift ``test_mode``, ``scan_en``, ``clk_sel``, ``clk_a``, ``clk_b`` and the
+four resets. Such a port starts no path, and ``write_timing_model`` gives it
+no arc. Note that OpenSTA's report from ``test_mode``, ``clk_a`` or ``clk_b``
+in shift does not end. Its search runs through the clock muxes into the
+register trees and reaches the register clock pin that the port budgets
+refer to, and that pin puts every input back on the search. The reports also
+follow a full search of the block, without which the first report in shift
+runs into the same loop. Every view then takes the port timing, and a session
+takes about three minutes.
 
-``make handoff`` then compares every functional view with the derated port
-timing of its mode and corner, where each arc must agree within 5 ps or 2%,
-and reads every view back with OpenSTA. Note that an
+``make handoff`` then compares every view with the derated port timing of its
+mode and corner, where each arc must agree within 5 ps or 2%, and reads every
+view back with OpenSTA. On the 1.1 layout the shift views agreed with the
+port timing within 2.2 ps at slow, 1.7 ps at typical and 1.4 ps at fast. Note that an
 output has one clock-to-output table, which holds the late figure, so the
 chip's hold check on our outputs sees a later arrival than the block's own
 early-derated one.
@@ -844,9 +846,12 @@ Known limits
   half the ``clk_a`` period at SS, TT and FF (444.38 ps at FF against
   444.44 ps), for a source at exactly 50% duty. Switching adds no shorter
   pulse.
-* The shift Liberty views carry a bound for the derates and are not
-  compared with the block's port timing, because the timer's search from a
-  single shift port does not end.
+* The shift Liberty views have no arcs for ``test_mode``, ``scan_en``,
+  ``clk_sel``, ``clk_a``, ``clk_b`` and the four resets, which the shift SDC
+  holds constant. No timing check covers them in shift, so the tester must
+  keep them as the test procedure gives.
+* A capture pulse clocks all three trees at once, and 401 core flip-flops
+  reached from the ``reg_clk`` and ``dec_clk`` trees are masked in capture.
 * The block is signed off only when a release run of the sign-off gives
   SIGNOFF PASS and the project's own checks pass. The release run of commit
   7be3c2f gave SIGNOFF PASS, but the clock switch on the final netlist misses

@@ -6,10 +6,11 @@ HANDOFF_DIR = $(abspath $(HANDOFF))
 HANDOFF_SDC = constraints
 HANDOFF_MODES = mode_a mode_b shift
 HANDOFF_CORNERS = slow typical fast
-# In shift the timer's search from a single port does not end, even after a full search (it
-# stalls at reg_req), so the shift views are derated by a bound and not compared.
-HANDOFF_COMPARED = mode_a mode_b
-handoff_run = $(OPENROAD) $(1) 2>&1 | tee $(HANDOFF)/logs/$(2).log
+HANDOFF_COMPARED = mode_a mode_b shift
+# A session that passes its limit fails the hand-off, so that a timer search that never ends
+# stops the run instead of holding it.
+HANDOFF_TIME_LIMIT = 1200
+handoff_run = timeout $(HANDOFF_TIME_LIMIT) $(OPENROAD) $(1) 2>&1 | tee $(HANDOFF)/logs/$(2).log
 
 .PHONY: handoff handoff-views check-handoff check-handoff-fails
 handoff: handoff-views

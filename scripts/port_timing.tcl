@@ -34,11 +34,17 @@ foreach clock [all_clocks] {
 }
 set file [open $::env(PORT_TIMING) w]
 proc report_ports {file pass clock_ports} {
-  # A full search comes first. In shift, whose budgets refer to a register's clock pin, the
-  # first search from a port alone did not end within minutes without it.
+  # A full search comes first, since in shift the first report from a port does not end
+  # without it.
   report_worst_slack -max
   foreach port [get_ports -filter "direction == input"] {
     if {[get_full_name $port] in $clock_ports} continue
+
+    # A port held by set_case_analysis starts no path and is skipped. In shift the report from
+    # test_mode, clk_a or clk_b does not end, because its search runs through the clock muxes
+    # to the register clock pin that the port budgets refer to, and that pin puts every input
+    # back on the search.
+    if {[sta::pin_case_logic_value [sta::get_port_pin $port]] ne "X"} continue
     foreach edge {rise fall} {
       sta::redirect_string_begin
       report_checks -${edge}_from $port -path_delay min_max -format json -group_path_count 1 -endpoint_path_count 1
