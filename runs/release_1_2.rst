@@ -39,6 +39,12 @@ first (ps)::
     INVx2+INVx4    NAND2x2  NAND3x2  -0.115   +0.095   -0.236   -3.8
     BUFx4f         NAND2x2  NAND3x1  +1.107   +0.764   +0.396    0  (as laid out in 1.1)
 
+The generator failed as it should on a missing extraction and on a file
+that is no SPEF::
+
+    MUX TRIM FAIL: <build>/none/SS.spef is missing
+    MUX TRIM FAIL: the SS session failed (log ...); the TT session failed (log ...); the FF session failed (log ...)
+
 The chosen row only changes the port buffer, so nothing is added on either
 path, the ``clk_b`` path is untouched and no stage stands between a leg
 latch's clock and its gate. ``flow/mux_trim.tcl`` puts the row marked in the
