@@ -149,7 +149,11 @@ layout compares the shift views like the functional ones::
     shift typical: 1866 arcs within 5 ps or 2% of the derated own timing (worst 1.7 ps, output reg_rdata[6] rise)
     shift fast: 1866 arcs within 5 ps or 2% of the derated own timing (worst 1.4 ps, output reg_rdata[6] rise)
 
-On the 1.1 layout the old bound had been 1.5 to 26.6 ps pessimistic and never
+The own checks of ``make signoff`` ran while the port timing script was
+being finished, so ``make handoff`` ran again on the same database with the
+committed scripts (37 minutes, sessions one at a time) and gave the same
+figures and HANDOFF CHECK PASS, and ``make check-handoff-fails`` passed its
+seven doctored views on the 1.2 views. On the 1.1 layout the old bound had been 1.5 to 26.6 ps pessimistic and never
 optimistic. A doctored shift view with one hold arc raised by 20 ps fails the
 self-test (``make check-handoff-fails``), and passes it wrongly when shift is
 left out of the compared modes.
@@ -213,7 +217,8 @@ in ps, SS / TT / FF:
      - +10.4 / +10.0 / +3.0
 
 IR drop 1.29% (VDD), clock-pin slew 54.1 ps at TT, 2,861 hold cells. Every
-own check passed but the clock switch on the final netlist.
+own check passed but the clock switch on the final netlist. CI (``.ci/run``
+on a clean clone with an empty HOME) passed at 2167b16 in 18 minutes.
 
 What was not done
 -----------------
