@@ -220,10 +220,49 @@ IR drop 1.29% (VDD), clock-pin slew 54.1 ps at TT, 2,861 hold cells. Every
 own check passed but the clock switch on the final netlist. CI (``.ci/run``
 on a clean clone with an empty HOME) passed at 2167b16 in 18 minutes.
 
+The clean build
+---------------
+
+A clean clone of 2167b16 (whose layout inputs equal bc1b0d3's) ran ``make
+signoff`` from an empty ``build/`` on 8 threads, with no hand step and no
+``-o``. The flow ran from synthesis through every ECO round, the trim, fill
+and GDS without a stop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - finished at
+     - wall time
+   * - synthesis to placement
+     - 3_place
+     - 10 min
+   * - clock tree, hold, global route
+     - 5_1_grt
+     - 10 min
+   * - detailed route
+     - 5_route
+     - 41 min
+   * - ECO round, port round
+     - 5_3_eco_port
+     - 52 min
+   * - trim, fast round, final stage
+     - 6_final
+     - 27 min
+   * - record run
+     - SIGNOFF PASS, 28 checks
+     - 30 min
+
+The flow took 2 h 19 min, with a peak of 32.3 GB in detailed routing. Its final netlist and DEF are byte for byte those
+of the database that the 1.2 release run judged (the GDS differs only in its
+header's date), and the record run wrote ``runs/signoff.csv`` unchanged. The
+trim stage made the same change (``clk_a_buffer`` to BUFx2, two nets routed
+again).
+
 What was not done
 -----------------
 
-The uninterrupted clean build of the 1.2 commit has not been run. From an
-empty ``build/`` it takes about five hours with the release run, which left
-no room for it beside the changes above. With the own checks now four at a
-time it should take about 15 minutes less than before. It is the next run.
+The clean build's own checks were still running, and its ``make release`` had
+not started, when this record was written, about 3 h 40 min into the run.
+The uninterrupted clean build with its own checks and the release run in a
+run of its own therefore still has to be finished and recorded.

@@ -35,8 +35,12 @@ signed off, and that check stands in `signoff/pending`.
 The 1.2 database was built incrementally, not from a clean checkout: the
 stages up to the port ECO round are those of the 1.1 clean build, whose
 inputs did not change, and `make final`, `make signoff` and `make release`
-ran the rest (`runs/release_1_2.rst`). The uninterrupted clean build of the
-1.2 commit has not been run.
+ran the rest (`runs/release_1_2.rst`). A clean clone of 2167b16 has since
+run `make signoff` from an empty `build/` through synthesis, every ECO round,
+the trim, GDS and the record run without a stop (2 h 19 min for the flow,
+SIGNOFF PASS, `runs/signoff.csv` unchanged); its final netlist and DEF are
+byte for byte those that the release run judged. Its own checks and its
+release run had not finished when these figures were written.
 
 What changed for 1.2, with the records in `runs/release_1_2.rst`:
 
@@ -109,8 +113,9 @@ Open items:
   makes it zero at all three corners, and with an exactly 50% source any
   residual shortens one phase. The external driver's own rise-fall
   difference, about 6 ps at SS, is the chip's.
-- The uninterrupted clean build of the 1.2 commit, `make signoff` and then
-  `make release` from an empty `build/`, has not been run.
+- The uninterrupted clean build of the 1.2 commit is not complete on
+  record: its flow and record run passed in one piece, and its own checks
+  and `make release` are still to be finished and recorded.
 
 Not in `signoff/pending`, since no limit is missed:
 
