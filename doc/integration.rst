@@ -854,5 +854,5 @@ Known limits
   reached from the ``reg_clk`` and ``dec_clk`` trees are masked in capture.
 * The block is signed off only when a release run of the sign-off gives
   SIGNOFF PASS and the project's own checks pass. The release run of commit
-  bc1b0d3 (release 1.2) gave SIGNOFF PASS, but the clock switch on the final
+  834b24a (release 1.2, built from a clean checkout) gave SIGNOFF PASS, but the clock switch on the final
   netlist misses by the 0.06 ps above, so the block is not signed off.

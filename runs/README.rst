@@ -82,6 +82,15 @@ SRAMs' typical-only views and is an estimate until sign-off.
      - 0
      - 0 markers; drc pass
      - 8,193
+   * - `release 1.2, clean build <release_1_2.rst>`_
+     - 834b24a
+     - GDS from a clean checkout with the clock mux trim, record and release sign-off, own checks
+     - +41.0 (mode_a SS)
+     - 0
+     - +3.0 at FF (all modes)
+     - 0
+     - 0 markers; drc pass
+     - 8,193
 
 Records: `release 1.2 <release_1_2.rst>`_, `release 1.1 <release_1_1.rst>`_, `shift view at 1.0 <shift_view.rst>`_, `closure <closure.rst>`_, `first synthesis <first_synthesis.rst>`_, `first placement
 <first_placement.rst>`_, `mutants <mutants.rst>`_, `first route <first_route.rst>`_,

@@ -174,7 +174,7 @@ copy that leaves the decoder tree unclocked (41 unclocked pins).
 The build
 ---------
 
-The 1.2 figures come from an incremental build, not from a clean one. The
+The 1.2 figures were first made by an incremental build. The
 stages up to the port ECO round were the 1.1 clean build's databases, whose
 inputs' content is unchanged (their hash lists were checked file by file).
 The only hand step was the new cover comment in ``constraints/shift.sdc``:
@@ -223,10 +223,13 @@ on a clean clone with an empty HOME) passed at 2167b16 in 18 minutes.
 The clean build
 ---------------
 
-A clean clone of 2167b16 (whose layout inputs equal bc1b0d3's) ran ``make
-signoff`` from an empty ``build/`` on 8 threads, with no hand step and no
-``-o``. The flow ran from synthesis through every ECO round, the trim, fill
-and GDS without a stop:
+Release 1.2 is commit 834b24a. Its layout inputs equal those of bc1b0d3;
+the commits between change only the hand-off scripts (the shift views),
+documents and run records. A clean clone of 834b24a, with ``build/`` an
+empty folder, ran ``make signoff`` and then ``make release``, 8 threads
+throughout, with no hand step, no stop and no ``-o``. The flow ran from
+synthesis through every ECO round, the trim, fill and GDS; then the record
+run, the drop maps and every own check, four at a time.
 
 .. list-table::
    :header-rows: 1
@@ -236,33 +239,63 @@ and GDS without a stop:
      - wall time
    * - synthesis to placement
      - 3_place
-     - 10 min
+     - 10 min 47 s
    * - clock tree, hold, global route
      - 5_1_grt
-     - 10 min
+     - 9 min 13 s
    * - detailed route
      - 5_route
-     - 41 min
+     - 36 min 38 s
    * - ECO round, port round
      - 5_3_eco_port
-     - 52 min
-   * - trim, fast round, final stage
+     - 52 min 8 s
+   * - trim, fast round, final stage (fill, GDS)
      - 6_final
-     - 27 min
-   * - record run
-     - SIGNOFF PASS, 28 checks
-     - 30 min
+     - 29 min 18 s
+   * - record run (``signoff run --record``) and drop maps
+     - SIGNOFF PASS, 28 checks, six not applicable
+     - 29 min 44 s
+   * - own checks, four at a time
+     - all pass but the clock switch on the final netlist
+     - 30 min 50 s
+   * - ``make signoff`` in all
+     - exit status 2, from the clock switch on the final netlist alone
+     - 3 h 18 min 38 s
+   * - ``make release`` (``signoff run --release``), a run of its own
+     - SIGNOFF PASS, 29 checks, five not applicable, record check 17 of 17
+     - 29 min 46 s
 
-The flow took 2 h 19 min, with a peak of 32.3 GB in detailed routing. Its final netlist and DEF are byte for byte those
-of the database that the 1.2 release run judged (the GDS differs only in its
-header's date), and the record run wrote ``runs/signoff.csv`` unchanged. The
-trim stage made the same change (``clk_a_buffer`` to BUFx2, two nets routed
-again).
+The flow took 2 h 18 min. Peak memory was 33,244 MiB (32.5 GiB), read as
+the machine's used memory every 5 s while the build ran alone, at 04:49 in
+the ECO round's detailed route.
 
-What was not done
------------------
+The final netlist and DEF are byte for byte those of the incremental
+database that the first release run (bc1b0d3) judged, and those of the
+earlier clean clone of 2167b16. The trim stage made the same change
+(``clk_a_buffer`` to BUFx2, two nets routed again). The record run left
+``runs/signoff.csv`` unchanged, so every figure in the tables above stands
+for the clean build too. The own checks gave the same figures as on the
+incremental database:
 
-The clean build's own checks were still running, and its ``make release`` had
-not started, when this record was written, about 3 h 40 min into the run.
-The uninterrupted clean build with its own checks and the release run in a
-run of its own therefore still has to be finished and recorded.
+- clock switch on the final netlist: shortest phase at the mux output high /
+  low 444.40 / 444.48 ps at SS, 444.49 / 444.39 ps at TT, 444.50 / 444.38 ps
+  at FF (limit 444.44 ps), the only failing check;
+- clock switch on the RTL, four-state start and parked clock: pass;
+- scan flush with SE and random D asserted: pass, 1,723 shift cycles;
+- figures: 24 of 24 pass; core skew 72.2 ps at SS and 75.8 ps at FF,
+  insertion from ``clk_a`` / ``clk_b`` 322.2 / 321.2 ps at SS and
+  242.4 / 242.3 ps at FF, SLVT share 21.0%, utilization 50.1%;
+- power at TT: 108.5 / 75.3 / 17.3 mW from Liberty in mode_a / mode_b /
+  shift, 192.5 / 159.3 / 101.3 mW with the macros' stated power
+  (estimates);
+- capture: 329 failing endpoint checks at SS and 379 at FF;
+- hand-off: all nine Liberty views within 2.2 ps of our own derated port
+  timing (shift 2.2 / 1.7 / 1.4 ps at slow / typical / fast), HANDOFF CHECK
+  PASS.
+
+What is still open
+------------------
+
+The clock switch on the final netlist misses by 0.04 to 0.06 ps after three
+attempts (``signoff/pending``), so 1.2 is not signed off. The build itself
+is complete on record.

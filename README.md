@@ -12,7 +12,9 @@ and scan shift as the third mode.
 
 ![Routed layout](doc/routed.png)
 
-The routed layout of release 1.2 (the database of commit bc1b0d3): the store
+The routed layout of release 1.2 (commit 834b24a; the picture was drawn from
+the incremental database of bc1b0d3, whose DEF the clean build matched byte
+for byte): the store
 field of eighteen banks flush with the south edge in two rows, map pages in
 the north-west corner, profile table and grant contexts in the north-east
 corner, the output FIFO's register files on the east edge. M6 (orange)
@@ -21,26 +23,25 @@ bands stay empty.
 
 ## Status
 
-The design is **not signed off**. Release 1.2 is commit bc1b0d3, the commit
-of its release run (`signoff run --release`, `make release`), which gave
-**SIGNOFF PASS** at level `cwr` (29 checks pass, five not applicable), with
-setup and hold met in mode_a, mode_b and shift at SS, TT and FF. The later
-commits change only the hand-off scripts, documents and run records, none of
-which is an input of a layout stage. The project's own checks pass but one:
-the clock switch on the final netlist, whose shortest phase at the mux output
-lies 0.04 to 0.06 ps under half the `clk_a` period. Since the design is
-signed off only when the sign-off passes and those checks pass, it is not
-signed off, and that check stands in `signoff/pending`.
+The design is **not signed off**. Release 1.2 is commit 834b24a. A clean
+clone of it, with `build/` empty, ran `make signoff` in one piece on 8
+threads, from synthesis through every ECO round, the clock mux trim, fill,
+GDS, the record run and every own check (3 h 18 min, peak 32.5 GiB), and
+`make release` then gave **SIGNOFF PASS** at level `cwr` on the same
+database in a run of its own (29 checks pass, five not applicable, record
+check passed), with setup and hold met in mode_a, mode_b and shift at SS, TT
+and FF. The project's own checks pass but one: the clock switch on the final
+netlist, whose shortest phase at the mux output lies 0.04 to 0.06 ps under
+half the `clk_a` period. Since the design is signed off only when the
+sign-off passes and those checks pass, it is not signed off, and that check
+stands in `signoff/pending`.
 
-The 1.2 database was built incrementally, not from a clean checkout: the
-stages up to the port ECO round are those of the 1.1 clean build, whose
-inputs did not change, and `make final`, `make signoff` and `make release`
-ran the rest (`runs/release_1_2.rst`). A clean clone of 2167b16 has since
-run `make signoff` from an empty `build/` through synthesis, every ECO round,
-the trim, GDS and the record run without a stop (2 h 19 min for the flow,
-SIGNOFF PASS, `runs/signoff.csv` unchanged); its final netlist and DEF are
-byte for byte those that the release run judged. Its own checks and its
-release run had not finished when these figures were written.
+The 1.2 figures were first made on an incremental database at commit
+bc1b0d3 (same layout inputs), whose release run also gave SIGNOFF PASS; the
+clean build's final netlist and DEF are byte for byte that database's, its
+record run left `runs/signoff.csv` unchanged and its own checks gave the
+same figures (`runs/release_1_2.rst`). The commits after 834b24a change only
+documents and run records.
 
 What changed for 1.2, with the records in `runs/release_1_2.rst`:
 
@@ -62,8 +63,8 @@ What changed for 1.2, with the records in `runs/release_1_2.rst`:
 - `make signoff` runs the own checks four at a time.
 
 The figures below come from the record run (`signoff run --record` in `make
-signoff`) of the 1.2 database, whose figures the release run of bc1b0d3
-matched (its record check passed), and from the own checks on the same final
+signoff`) of the 1.2 clean build, whose figures its release run matched
+(its record check passed), and from the own checks on the same final
 layout. Timing, power and IR drop rest on the SRAMs' typical-only views and
 the macros' stated power, and are estimates.
 
@@ -113,9 +114,6 @@ Open items:
   makes it zero at all three corners, and with an exactly 50% source any
   residual shortens one phase. The external driver's own rise-fall
   difference, about 6 ps at SS, is the chip's.
-- The uninterrupted clean build of the 1.2 commit is not complete on
-  record: its flow and record run passed in one piece, and its own checks
-  and `make release` are still to be finished and recorded.
 
 Not in `signoff/pending`, since no limit is missed:
 
@@ -165,9 +163,10 @@ parked-clock checks, the clock switch on the final netlist at SS, TT and FF
 report (`make capture`), the floorplan check and the hand-off views (`make
 handoff`). It fails at the end if any of them failed. `make release` then
 runs `signoff run --release` on the same database, in a run of its own. For
-1.1 the flow took about 2 h 40 min on 8 threads and up to 32.6 GB of memory
-in detailed routing. For 1.2 the record run took 29 minutes, the own checks
-34 minutes and the release run 30 minutes. `make mux-trim-table
+1.2, from an empty `build/` on 8 threads, the flow took 2 h 18 min with a
+peak of 32.5 GiB in the ECO round's detailed route, the record run 30
+minutes, the own checks 31 minutes and the release run 30 minutes
+(`runs/release_1_2.rst`). `make mux-trim-table
 TRIM_LAYOUT=name` makes the clock mux's trim table again from a final layout
 and its sign-off extraction; it is an input of the build, not part of it.
 
