@@ -299,3 +299,6 @@ What is still open
 The clock switch on the final netlist misses by 0.04 to 0.06 ps after three
 attempts (``signoff/pending``), so 1.2 is not signed off. The build itself
 is complete on record.
+
+CI (``.ci/run`` on a clean clone with an empty HOME) passed at 8592c53, the
+commit that records this build, in 18 min 32 s.
