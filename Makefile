@@ -203,7 +203,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.hash
 # Hold at both corners, one session a mode.
 hold_run = MODE=$(1) SDC_FILE=$(abspath constraints/$(1).sdc) HOLD_IN=$(BUILD_DIR)/$(2).odb HOLD_OUT=$(BUILD_DIR)/$(3).odb \
   $(OPENROAD) flow/hold.tcl 2>&1 | tee $(BUILD)/logs/hold_$(1).log
-$(eval $(call hash,hold,$(BUILD)/4_cts.odb flow/hold.tcl flow/corners.tcl flow/routing.tcl constraints/mode_a.sdc constraints/mode_b.sdc constraints/shift.sdc))
+$(eval $(call hash,hold,$(BUILD)/4_cts.odb flow/hold.tcl flow/corners.tcl flow/shift_gates.tcl flow/routing.tcl constraints/mode_a.sdc constraints/mode_b.sdc constraints/shift.sdc))
 $(BUILD)/4_3_hold_shift.odb: $(BUILD)/hold.hash
 	$(call hold_run,mode_a,4_cts,4_1_hold_mode_a)
 	$(call hold_run,mode_b,4_1_hold_mode_a,4_2_hold_mode_b)
@@ -220,12 +220,12 @@ $(BUILD)/5_route.odb: $(BUILD)/route.hash
 # ECO on the routed database: electrical, setup and hold repair in mode A at both corners.
 eco_run = MODE=$(1) SDC_FILE=$(abspath constraints/$(1).sdc) ECO_IN=$(BUILD_DIR)/$(2).odb SPEF_IN=$(BUILD_DIR)/$(2).spef \
   ECO_OUT=$(BUILD_DIR)/$(3).odb SPEF_OUT=$(BUILD_DIR)/$(3).spef $(OPENROAD) flow/$(4).tcl 2>&1 | tee $(BUILD)/logs/$(3).log
-$(eval $(call hash,eco,$(BUILD)/5_route.odb flow/eco.tcl flow/port_margin.tcl flow/corners.tcl flow/routing.tcl constraints/mode_a.sdc))
+$(eval $(call hash,eco,$(BUILD)/5_route.odb flow/eco.tcl flow/port_margin.tcl flow/corners.tcl flow/shift_gates.tcl flow/routing.tcl constraints/mode_a.sdc))
 $(BUILD)/5_2_eco.odb: $(BUILD)/eco.hash
 	$(call eco_run,mode_a,5_route,5_2_eco,eco)
 
 # Slow clock leaves split, and shift hold at both corners.
-$(eval $(call hash,eco_port,$(BUILD)/5_2_eco.odb flow/eco_port.tcl flow/port_margin.tcl flow/corners.tcl flow/routing.tcl constraints/shift.sdc))
+$(eval $(call hash,eco_port,$(BUILD)/5_2_eco.odb flow/eco_port.tcl flow/port_margin.tcl flow/corners.tcl flow/shift_gates.tcl flow/routing.tcl constraints/shift.sdc))
 $(BUILD)/5_3_eco_port.odb: $(BUILD)/eco_port.hash
 	$(call eco_run,shift,5_2_eco,5_3_eco_port,eco_port)
 
@@ -238,7 +238,7 @@ $(BUILD)/5_3_mux_trim.odb: $(BUILD)/mux_trim.hash
 # Hold at FF alone in each mode, as sign-off loads it, then one detailed route of what changed.
 fast_run = MODE=$(1) SDC_FILE=$(abspath constraints/$(1).sdc) ECO_IN=$(BUILD_DIR)/$(2).odb SPEF_IN=$(BUILD_DIR)/5_3_eco_port.spef \
   ECO_OUT=$(BUILD_DIR)/$(3).odb $(OPENROAD) flow/eco_fast.tcl 2>&1 | tee $(BUILD)/logs/$(3).log
-$(eval $(call hash,eco_fast,$(BUILD)/5_3_mux_trim.odb flow/eco_fast.tcl flow/hold_leftovers.tcl flow/eco_route.tcl flow/port_margin.tcl flow/corners.tcl flow/routing.tcl constraints/mode_a.sdc constraints/mode_b.sdc constraints/shift.sdc))
+$(eval $(call hash,eco_fast,$(BUILD)/5_3_mux_trim.odb flow/eco_fast.tcl flow/hold_leftovers.tcl flow/eco_route.tcl flow/port_margin.tcl flow/corners.tcl flow/shift_gates.tcl flow/routing.tcl constraints/mode_a.sdc constraints/mode_b.sdc constraints/shift.sdc))
 $(BUILD)/5_5_eco_fast.odb: $(BUILD)/eco_fast.hash
 	$(call fast_run,shift,5_3_mux_trim,5_4_fast_shift)
 	$(call fast_run,mode_a,5_4_fast_shift,5_4_fast_mode_a)

@@ -1,6 +1,6 @@
 # CLOCK INSERTION AND SKEW
 # Rising-edge latency at every flop and macro clock pin of each tree, counted from the
-# clock port, so the muxes are included. The mux's own select flops are not tree sinks.
+# clock port, so the muxes are included. The walk back passes clock gates. The mux's own select flops are not tree sinks.
 proc tree_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -8,14 +8,19 @@ proc tree_root {net} {
       return $net
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
       return [$net getName]
     }
-    set net [[$inst findITerm A] getNet]
   }
 }
 
 set tree_sinks [dict create]
+set gated_sinks [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match u_clock_mux/* [$inst getName]]} continue
   set master [$inst getMaster]
@@ -28,6 +33,10 @@ foreach inst [[ord::get_db_block] getInsts] {
       continue
     }
     dict lappend tree_sinks [tree_root [$iterm getNet]] "[$inst getName]/$term"
+    set driver [[$iterm getNet] getFirstOutput]
+    if {![$master isBlock] && $driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      dict set gated_sinks "[$inst getName]/$term" 1
+    }
   }
 }
 
@@ -74,6 +83,11 @@ dict for {root pins} $tree_sinks {
   if {[llength $macro_pins]} {
     lassign [latency_range $macro_pins] earliest latest
     puts [format "  of which %d macro clock pins: %.1f to %.1f ps" [llength $macro_pins] $earliest $latest]
+  }
+  set gated_pins [lmap pin $pins { expr {[dict exists $gated_sinks $pin] ? $pin : [continue]} }]
+  if {[llength $gated_pins]} {
+    lassign [latency_range $gated_pins] earliest latest
+    puts [format "  of which %d flop clock pins behind gates: %.1f to %.1f ps" [llength $gated_pins] $earliest $latest]
   }
 }
 

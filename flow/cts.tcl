@@ -5,34 +5,62 @@ read_sdc $::env(SDC_MODE_A)
 source $::env(FLOW_DIR)/routing.tcl
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS OFF THE TREE
-# Left on their nets, the macros get a tree of their own that clocks them well ahead of
-# the flops. Their clock pins are taken off here, each with the flops of its old net,
-# and joined to the register tree once it is built.
 proc is_flop {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
 
-set macro_clocks {}
+# CLOCK GATES OFF THE TREE
+# A gate takes the place of a leaf buffer, so that a gated sink passes as many stages as an
+# ungated one. The tree is built as if each gate's flops sat on the gate's own clock, and the
+# gates are hung on it afterwards. A macro's gate drives its clock pin alone.
+set macro_gates {}
+set group_gates {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || ![regexp {clk$} [[$iterm getMTerm] getName]]} continue
-    set flops {}
-    foreach sink [$net getITerms] {
-      if {[is_flop [$sink getInst]]} {
-        lappend flops [$sink getInst]
-      }
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock [[$inst findITerm CLK] getNet]
+  set gated [[$inst findITerm GCLK] getNet]
+  set macro_pins {}
+  set flops {}
+  foreach sink [$gated getITerms] {
+    if {[$sink getInst] eq $inst} continue
+    if {[[[$sink getInst] getMaster] isBlock]} {
+      lappend macro_pins $sink
+    } elseif {[is_flop [$sink getInst]]} {
+      lappend flops [$sink getInst]
+    } else {
+      error "[$inst getName] drives [[$sink getInst] getName], which is neither a flop nor a macro"
     }
-    if {[llength $flops] == 0} {
-      error "no flop shares the clock of [$inst getName]/[[$iterm getMTerm] getName]"
-    }
-    lappend macro_clocks [list $iterm $flops]
-    $iterm disconnect
   }
+  if {[llength $macro_pins] == 1 && [llength $flops] == 0} {
+    lappend macro_gates [list $inst [lindex $macro_pins 0] $clock]
+  } elseif {[llength $macro_pins] == 0 && [llength $flops] > 0} {
+    foreach flop $flops {
+      [$flop findITerm CLK] disconnect
+      [$flop findITerm CLK] connect $clock
+    }
+    lappend group_gates [list $inst $flops]
+  } else {
+    error "[$inst getName] drives [llength $macro_pins] macro pins and [llength $flops] flops"
+  }
+  [$inst findITerm CLK] disconnect
 }
-puts "[llength $macro_clocks] macro clock pins taken off the tree"
+puts "[llength $macro_gates] macro clock gates and [llength $group_gates] register group gates taken off the tree"
+
+# Each macro gate keeps the flops of its clock net, to find its leaf once the tree is built.
+set gate_flops [dict create]
+foreach entry $macro_gates {
+  lassign $entry gate pin clock
+  set flops {}
+  foreach sink [$clock getITerms] {
+    if {[is_flop [$sink getInst]]} {
+      lappend flops [$sink getInst]
+    }
+  }
+  if {[llength $flops] == 0} {
+    error "no flop shares the clock of [$gate getName]"
+  }
+  dict set gate_flops [$gate getName] $flops
+}
 
 # MUXES AT THE ROOT
 # The tree builder moves a net's driver towards its sinks, so the mux cells are held
@@ -94,50 +122,130 @@ clock_tree_synthesis \
   -repair_clock_nets
 $root_buffer setDoNotTouch 1
 
-# SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM clock pin gets a buffer of its own, driven from the parent of the leaf buffer
-# nearest to it, and placed outside the macro's pin edge. Hung straight on a leaf, the
-# pins' load made them the latest sinks of their trees (core skew 80.2 ps, of which 9 ps
-# from the contexts' pins); with a buffer each, the core skew was 69.9 ps and the decoder
-# tree's 29.7 ps instead of 74.5.
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+# LEAVES
+# The leaf buffer that drives a flop, and the net ahead of it.
+proc leaf_of {flop} {
+  set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "[$flop getName] has no clock driver after the tree"
+  }
+  return [$driver getInst]
+}
+
+proc parent_of {leaf} {
+  return [[$leaf findITerm A] getNet]
+}
+
+# MACRO GATES
+# Each macro clock pin's gate is an ICGx8DC, within 1.2 ps of the BUFx12f that drove the pin
+# in release 1.2 at every corner. It is placed outside the macro's pin edge and driven from
+# the parent of the leaf buffer nearest the pin. Hung straight on a leaf, the pins' load made
+# them the latest sinks of their trees.
+set macro_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 set dbu [$block getDbUnitsPerMicron]
-set macro_buffers [dict create]
-foreach pair $macro_clocks {
-  lassign $pair iterm flops
-  lassign [$iterm getAvgXY] found x y
+foreach entry $macro_gates {
+  lassign $entry gate pin clock
+  lassign [$pin getAvgXY] found x y
   set best 1e30
-  foreach flop $flops {
-    set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [[$driver getInst] getLocation] buffer_x buffer_y
-    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+  foreach flop [dict get $gate_flops [$gate getName]] {
+    set leaf [leaf_of $flop]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best} {
       set best $distance
-      set parent [[[$driver getInst] findITerm A] getNet]
+      set parent [parent_of $leaf]
     }
   }
-  set macro [$iterm getInst]
-  set key "[$macro getName] [$parent getName]"
-  if {![dict exists $macro_buffers $key]} {
-    set name "clkbuf_macro_[dict size $macro_buffers]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    if {[$macro getOrient] eq "MY"} {
-      set buffer_x [expr {$x + round(2.3 * $dbu)}]
-    } else {
-      set buffer_x [expr {$x - round(2.3 * $dbu) - [$buffer_master getWidth]}]
-    }
-    $buffer setLocation $buffer_x $y
-    $buffer setPlacementStatus PLACED
-    dict set macro_buffers $key $net
+  $gate swapMaster $macro_gate_master
+  [$gate findITerm CLK] connect $parent
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  set macro [$pin getInst]
+  if {[$macro getOrient] eq "MY"} {
+    set gate_x [expr {$x + round(2.3 * $dbu)}]
+  } else {
+    set gate_x [expr {$x - round(2.3 * $dbu) - [$macro_gate_master getWidth]}]
   }
-  $iterm connect [dict get $macro_buffers $key]
+  $gate setLocation $gate_x $y
+  $gate setPlacementStatus PLACED
 }
-puts "[dict size $macro_buffers] SRAM clock buffers"
+
+# REGISTER GROUP GATES
+# A group gets one ICGx4 for about every 16 flops (about 14 fF), which matches a loaded leaf
+# buffer within 0.7 ps. Its flops are cut by location into that many parts of equal count,
+# each part's gate is placed at the part's centre, and driven from the parent of the leaf
+# buffer that clocked most of the part in the built tree. A leaf left without sinks goes.
+proc split_by_location {flops parts} {
+  if {$parts <= 1} {
+    return [list $flops]
+  }
+  set points {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    lappend points [list $flop $x $y]
+  }
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $along $points] { lindex $point 0 }]
+  set first_parts [expr {$parts / 2}]
+  set cut [expr {[llength $sorted] * $first_parts / $parts}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $first_parts] \
+                 [split_by_location [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
+}
+
+set group_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set leaves_touched [dict create]
+set gate_count 0
+foreach entry $group_gates {
+  lassign $entry gate flops
+  set parts [expr {max(1, int(round([llength $flops] / 16.0)))}]
+  set index 0
+  foreach part [split_by_location $flops $parts] {
+    set votes [dict create]
+    set sum_x 0
+    set sum_y 0
+    foreach flop $part {
+      set leaf [leaf_of $flop]
+      dict incr votes [$leaf getName]
+      dict set leaves_touched [$leaf getName] $leaf
+      lassign [$flop getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    set parent [parent_of [$block findInst $leaf_name]]
+    if {$index == 0} {
+      set part_gate $gate
+      set net [[$gate findITerm GCLK] getNet]
+    } else {
+      set part_gate [odb::dbInst_create $block $group_gate_master "[$gate getName]_$index"]
+      set net [odb::dbNet_create $block "[$gate getName]_$index"]
+      foreach term {ENA SE} {
+        [$part_gate findITerm $term] connect [[$gate findITerm $term] getNet]
+      }
+      [$part_gate findITerm GCLK] connect $net
+    }
+    $net setSigType CLOCK
+    foreach flop $part {
+      [$flop findITerm CLK] disconnect
+      [$flop findITerm CLK] connect $net
+    }
+    [$part_gate findITerm CLK] connect $parent
+    $part_gate setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+    $part_gate setPlacementStatus PLACED
+    incr index
+    incr gate_count
+  }
+}
+set removed 0
+dict for {name leaf} $leaves_touched {
+  set net [[$leaf findITerm Y] getNet]
+  if {[llength [$net getITerms]] > 1} continue
+  odb::dbInst_destroy $leaf
+  odb::dbNet_destroy $net
+  incr removed
+}
+puts "[llength $macro_gates] macro gates, $gate_count register gates from [llength $group_gates] groups, $removed leaf buffers left without sinks removed"
 detailed_placement
 
 # CONSTRAINTS ON THE BUILT TREE

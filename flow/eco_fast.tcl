@@ -39,6 +39,9 @@ puts "[llength $unrouted] nets without wires"
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/port_margin.tcl
 read_sdc $::env(SDC_FILE)
+if {$::env(MODE) eq "shift"} {
+  source $::env(FLOW_DIR)/shift_gates.tcl
+}
 puts "$::env(MODE) at FF before the fast round"
 report_worst_slack -min
 report_tns -min

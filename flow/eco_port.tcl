@@ -13,6 +13,9 @@ read_spef -corner fast $::env(SPEF_IN)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/port_margin.tcl
 read_sdc $::env(SDC_FILE)
+if {$::env(MODE) eq "shift"} {
+  source $::env(FLOW_DIR)/shift_gates.tcl
+}
 puts "$::env(MODE) before the port round"
 report_worst_slack -min
 report_tns -min

@@ -21,6 +21,9 @@ read_spef -corner fast $::env(SPEF_OUT)
 # picks when it is read, so the parasitics go in first, as sign-off reads them.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+if {$::env(MODE) eq "shift"} {
+  source $::env(FLOW_DIR)/shift_gates.tcl
+}
 puts "$::env(MODE) after the fast round"
 report_worst_slack -max
 report_tns

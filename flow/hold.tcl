@@ -9,6 +9,9 @@ estimate_parasitics -placement
 # picks when it is read, so the parasitics go in first, as sign-off reads them.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+if {$::env(MODE) eq "shift"} {
+  source $::env(FLOW_DIR)/shift_gates.tcl
+}
 puts "$::env(MODE) before hold repair"
 report_worst_slack -max
 report_worst_slack -min

@@ -21,6 +21,10 @@ proc clock_root {net} {
     if {![regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]} {
       return [$inst getName]
     }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
         set net [$iterm getNet]

@@ -4,6 +4,9 @@ source $::env(FLOW_DIR)/routing.tcl
 estimate_parasitics -placement
 set ::clock_tree_built [info exists ::env(CLOCK_TREE)]
 read_sdc $::env(SDC_FILE)
+if {$::env(MODE) eq "shift"} {
+  source $::env(FLOW_DIR)/shift_gates.tcl
+}
 
 # SLOW CORNER
 puts "timing of [file tail $::env(TIMING_DB)] in $::env(MODE) at SS"

@@ -29,6 +29,10 @@ proc clock_root {net} {
       return [$inst getName]
     }
     set next NULL
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
         set next [$iterm getNet]

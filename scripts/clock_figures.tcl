@@ -62,6 +62,9 @@ set ::clock_tree_built 1
 if {[catch {read_sdc $root/constraints/$mode.sdc} message]} {
   stop "cannot read constraints/$mode.sdc: $message"
 }
+if {$mode eq "shift"} {
+  source $root/flow/shift_gates.tcl
+}
 
 
 # PARASITICS

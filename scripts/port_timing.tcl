@@ -19,6 +19,9 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64}
 read_spef $::env(HANDOFF_DIR)/cwr_$::env(CORNER).spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+if {$::env(MODE) eq "shift"} {
+  source $::env(FLOW_DIR)/shift_gates.tcl
+}
 set_drive 0 [all_inputs]
 read_spef $::env(HANDOFF_DIR)/cwr_$::env(CORNER).spef
 

@@ -87,6 +87,7 @@ if {!$loaded} {
     if {[catch {uplevel #0 [list source $sdc]} message]} {
       stop "cannot read $sdc: $message"
     }
+    uplevel #0 [list source $root/flow/shift_gates.tcl]
     cd $here
     foreach clock [all_clocks] {
       set_propagated_clock $clock
