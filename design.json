@@ -8,6 +8,7 @@
     "rtl/cwr_clock_gate.sv",
     "rtl/cwr_scan_clock_gate.sv",
     "rtl/cwr_test_clock_mux.sv",
+    "rtl/cwr_icg.sv",
     "rtl/cwr_clock_mux.sv",
     "rtl/cwr_sram_store.sv",
     "rtl/cwr_sram_map.sv",

@@ -203,6 +203,7 @@ module cwr
   cwr_grant_lookup u_lookup (
     .core_clk(core_clk),
     .core_reset(core_reset),
+    .scan_en(scan_en),
     .map_valid(map_valid),
     .map_ready(map_ready),
     .map_data(map_data),
@@ -271,6 +272,7 @@ module cwr
   cwr_context u_context (
     .core_clk(core_clk),
     .core_reset(core_reset),
+    .scan_en(scan_en),
     .ms_valid(ms_valid),
     .ms_ready(ms_ready),
     .ms(ms),
@@ -284,6 +286,7 @@ module cwr
   cwr_frame_store u_store (
     .core_clk(core_clk),
     .core_reset(core_reset),
+    .scan_en(scan_en),
     .st_wr_en(st_wr_en),
     .st_wr_slot(st_wr_slot),
     .st_wr_block(st_wr_block),
@@ -332,6 +335,7 @@ module cwr
   cwr_out_fifo u_fifo (
     .core_clk(core_clk),
     .core_reset(core_reset),
+    .scan_en(scan_en),
     .wr_en(fifo_wr_en),
     .wr_data(fifo_wr_data),
     .wr_desc(fifo_wr_desc),

@@ -4,6 +4,7 @@ module cwr_context
 (
   input  logic      core_clk,
   input  logic      core_reset,
+  input  logic      scan_en,
 
   input  logic      ms_valid,
   output logic      ms_ready,
@@ -391,6 +392,7 @@ module cwr_context
 
   // CONTEXT REGISTER FILE
   cwr_regfile u_contexts (
+    .scan_en       (scan_en),
     .write_clk     (core_clk),
     .write_enable  (out_busy),
     .write_address (out_header.grant),

@@ -4,6 +4,7 @@ module cwr_frame_store
 (
   input  logic core_clk,
   input  logic core_reset,
+  input  logic scan_en,
 
   // Write port, from the ingest west-edge register
   input  logic st_wr_en,
@@ -37,6 +38,7 @@ module cwr_frame_store
 
     cwr_sram_store u_bank0 (
       .clk        (core_clk),
+      .scan_en    (scan_en),
       .enable     (enable),
       .write      (write_hit),
       .address    (address),
@@ -46,6 +48,7 @@ module cwr_frame_store
 
     cwr_sram_store u_bank1 (
       .clk        (core_clk),
+      .scan_en    (scan_en),
       .enable     (enable),
       .write      (write_hit),
       .address    (address),

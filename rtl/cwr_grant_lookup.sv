@@ -4,6 +4,7 @@ module cwr_grant_lookup
 (
   input  logic                 core_clk,
   input  logic                 core_reset,
+  input  logic                 scan_en,
 
   input  logic                 map_valid,
   output logic                 map_ready,
@@ -326,6 +327,7 @@ module cwr_grant_lookup
 
   cwr_sram_map u_page0 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (page_enable[0]),
     .write      (page_write[0]),
     .address    (page_address[0]),
@@ -335,6 +337,7 @@ module cwr_grant_lookup
 
   cwr_sram_map u_page1 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (page_enable[1]),
     .write      (page_write[1]),
     .address    (page_address[1]),
@@ -425,6 +428,7 @@ module cwr_grant_lookup
 
   cwr_sram_profile u_profile (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (profile_enable),
     .write      (prof_write),
     .address    (profile_address),

@@ -2,6 +2,7 @@
 module cwr_out_fifo (
   input  logic         core_clk,
   input  logic         core_reset,
+  input  logic         scan_en,
   input  logic         wr_en,
   input  logic [127:0] wr_data,
   input  logic         wr_desc,
@@ -72,6 +73,7 @@ module cwr_out_fifo (
 
   // STORAGE
   cwr_regfile u_low (
+    .scan_en(scan_en),
     .write_clk(core_clk),
     .write_enable(write_take),
     .write_address(write_bin[5:0]),
@@ -83,6 +85,7 @@ module cwr_out_fifo (
   );
 
   cwr_regfile u_high (
+    .scan_en(scan_en),
     .write_clk(core_clk),
     .write_enable(write_take),
     .write_address(write_bin[5:0]),
