@@ -238,6 +238,7 @@ module cwr
   cwr_ingest u_ingest (
     .core_clk(core_clk),
     .core_reset(core_reset),
+    .scan_en(scan_en),
     .eq_valid(eq_valid),
     .eq_ready(eq_ready),
     .eq_data(eq_data),
@@ -310,6 +311,7 @@ module cwr
   cwr_drain u_drain (
     .core_clk(core_clk),
     .core_reset(core_reset),
+    .scan_en(scan_en),
     .pq_valid(pq_valid),
     .pq_pop(pq_pop),
     .pq_head(pq_head),

@@ -91,10 +91,17 @@ module cwr_context
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (accept) begin
-      in_ms <= ms;
-    end
+  logic in_ms_clk;
+
+  cwr_icg u_gate_in_ms (
+    .clk(core_clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gated_clk(in_ms_clk)
+  );
+
+  always_ff @(posedge in_ms_clk) begin
+    in_ms <= ms;
   end
 
   // Data cells per symbol
@@ -433,10 +440,22 @@ module cwr_context
   logic [2:0] read_pointer;
   logic [3:0] queue_count;
 
-  always_ff @(posedge core_clk) begin
-    if (push) begin
-      queue[write_pointer] <= out_entry;
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    logic entry_clk;
+    plan_t entry;
+
+    cwr_icg u_gate_queue (
+      .clk(core_clk),
+      .enable(push && (write_pointer == 3'(i))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= out_entry;
     end
+
+    assign queue[i] = entry;
   end
 
   always_ff @(posedge core_clk) begin

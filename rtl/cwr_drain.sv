@@ -7,6 +7,7 @@ module cwr_drain
 ) (
   input  logic core_clk,
   input  logic core_reset,
+  input  logic scan_en,
 
   // Plan queue
   input  logic pq_valid,
@@ -79,10 +80,17 @@ module cwr_drain
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (load_build) begin
-      build_entry <= pq_head;
-    end
+  logic build_clk;
+
+  cwr_icg u_gate_build (
+    .clk(core_clk),
+    .enable(load_build),
+    .test_enable(scan_en),
+    .gated_clk(build_clk)
+  );
+
+  always_ff @(posedge build_clk) begin
+    build_entry <= pq_head;
   end
 
   for (genvar j = 1; j < 8; j++) begin : g_pair_position
@@ -93,10 +101,8 @@ module cwr_drain
       assign even = capped_count(head_counts[8*p+3 -: 4], 3'(j));
       assign odd = capped_count(head_counts[8*p+7 -: 4], 3'(j));
 
-      always_ff @(posedge core_clk) begin
-        if (load_build) begin
-          build_pairs[j][p] <= {1'b0, even} + {1'b0, odd};
-        end
+      always_ff @(posedge build_clk) begin
+        build_pairs[j][p] <= {1'b0, even} + {1'b0, odd};
       end
     end
   end
@@ -139,12 +145,19 @@ module cwr_drain
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (load_next) begin
-      next_entry <= build_entry;
-      next_last_beat <= build_cells_less[5:2];
-      next_slots <= build_slots;
-    end
+  logic next_clk;
+
+  cwr_icg u_gate_next (
+    .clk(core_clk),
+    .enable(load_next),
+    .test_enable(scan_en),
+    .gated_clk(next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_entry <= build_entry;
+    next_last_beat <= build_cells_less[5:2];
+    next_slots <= build_slots;
   end
 
   for (genvar j = 1; j < 8; j++) begin : g_start
@@ -152,10 +165,8 @@ module cwr_drain
 
     assign pairs = build_pairs[j];
 
-    always_ff @(posedge core_clk) begin
-      if (load_next) begin
-        next_start[j] <= 6'(pairs[0] + pairs[1]) + 6'(pairs[2] + pairs[3]);
-      end
+    always_ff @(posedge next_clk) begin
+      next_start[j] <= 6'(pairs[0] + pairs[1]) + 6'(pairs[2] + pairs[3]);
     end
   end
 
@@ -250,21 +261,26 @@ module cwr_drain
     assign next_rank[j] = row_rank;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!walking) begin
-      walk_cells <= next_entry.cells;
-      walk_last_beat <= next_last_beat;
-      walk_start <= next_start;
-      walk_present <= next_present;
-      walk_rank <= next_rank;
-    end
+  logic walk_clk;
+
+  cwr_icg u_gate_walk (
+    .clk(core_clk),
+    .enable(!walking),
+    .test_enable(scan_en),
+    .gated_clk(walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
+    walk_cells <= next_entry.cells;
+    walk_last_beat <= next_last_beat;
+    walk_start <= next_start;
+    walk_present <= next_present;
+    walk_rank <= next_rank;
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_walk_slot
-    always_ff @(posedge core_clk) begin
-      if (!walking) begin
-        walk_slot[k] <= ring_slot(next_entry.base_slot, 3'(k));
-      end
+    always_ff @(posedge walk_clk) begin
+      walk_slot[k] <= ring_slot(next_entry.base_slot, 3'(k));
     end
   end
 
@@ -304,10 +320,22 @@ module cwr_drain
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!walking) begin
-      descriptor_buffer[descriptor_select] <= next_descriptor[DESCRIPTOR_BITS-1:0];
+  for (genvar i = 0; i < 2; i++) begin : g_descriptor_buffer
+    logic buffer_clk;
+    logic [DESCRIPTOR_BITS-1:0] buffer;
+
+    cwr_icg u_gate_descriptor_buffer (
+      .clk(core_clk),
+      .enable(!walking && (descriptor_select == 1'(i))),
+      .test_enable(scan_en),
+      .gated_clk(buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      buffer <= next_descriptor[DESCRIPTOR_BITS-1:0];
     end
+
+    assign descriptor_buffer[i] = buffer;
   end
 
   // BEAT ALIGNMENT

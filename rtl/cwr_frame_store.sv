@@ -61,12 +61,24 @@ module cwr_frame_store
       slot_read[s] <= read_hit;
     end
 
-    always_ff @(posedge core_clk) begin
-      if (slot_read[s]) begin
-        bank_q[2*s] <= read_data0;
-        bank_q[2*s+1] <= read_data1;
-      end
+    logic bank_q_clk;
+    logic [127:0] low_word;
+    logic [127:0] high_word;
+
+    cwr_icg u_gate_bank_q (
+      .clk(core_clk),
+      .enable(slot_read[s]),
+      .test_enable(scan_en),
+      .gated_clk(bank_q_clk)
+    );
+
+    always_ff @(posedge bank_q_clk) begin
+      low_word <= read_data0;
+      high_word <= read_data1;
     end
+
+    assign bank_q[2*s] = low_word;
+    assign bank_q[2*s+1] = high_word;
 
     // The slot ring keeps the drained frame's slots away from ingest, so a
     // write meets a read of the same slot only through a ring fault.

@@ -115,12 +115,19 @@ module cwr_grant_lookup
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (map_take) begin
-      beat_data <= map_data;
-      beat_first <= map_first;
-      beat_last <= map_last;
-    end
+  logic beat_clk;
+
+  cwr_icg u_gate_beat (
+    .clk(core_clk),
+    .enable(map_take),
+    .test_enable(scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= map_data;
+    beat_first <= map_first;
+    beat_last <= map_last;
   end
 
   // PAGE LOADER
@@ -192,16 +199,37 @@ module cwr_grant_lookup
 
   always_ff @(posedge core_clk) begin
     if (header_beat) begin
-      load_page <= new_page;
-      load_frame <= beat_data[11:8];
-      load_blocks <= beat_data[7:0];
       load_beat <= '0;
     end else if (entry_beat) begin
       load_beat <= load_beat + 7'd1;
     end
-    if (entry_beat) begin
-      high_address <= {load_beat, 1'b1};
-    end
+  end
+
+  logic load_header_clk;
+  logic high_address_clk;
+
+  cwr_icg u_gate_load_header (
+    .clk(core_clk),
+    .enable(header_beat),
+    .test_enable(scan_en),
+    .gated_clk(load_header_clk)
+  );
+
+  always_ff @(posedge load_header_clk) begin
+    load_page <= new_page;
+    load_frame <= beat_data[11:8];
+    load_blocks <= beat_data[7:0];
+  end
+
+  cwr_icg u_gate_high_address (
+    .clk(core_clk),
+    .enable(entry_beat),
+    .test_enable(scan_en),
+    .gated_clk(high_address_clk)
+  );
+
+  always_ff @(posedge high_address_clk) begin
+    high_address <= {load_beat, 1'b1};
   end
 
   // Entry beats write two words, the upper one a cycle later
@@ -209,15 +237,27 @@ module cwr_grant_lookup
   assign loader_address = high_pending ? high_address : {load_beat, 1'b0};
   assign loader_data = high_pending ? beat_data[63:32] : beat_data[31:0];
 
-  // Settings copy when the page completes
-  always_ff @(posedge core_clk) begin
-    if (complete_now) begin
-      page_settings[new_page].frame <= header_beat ? beat_data[11:8] : load_frame;
-      page_settings[new_page].blocks <= header_beat ? beat_data[7:0] : load_blocks;
-      page_settings[new_page].k <= cfg_k;
-      page_settings[new_page].cwsize <= cfg_cwsize;
-      page_settings[new_page].pilots <= cfg_pilots;
+  // Settings copy when the page completes, one gate per page
+  for (genvar p = 0; p < 2; p++) begin : g_page_settings
+    logic settings_clk;
+    page_settings_t settings;
+
+    cwr_icg u_gate_page_settings (
+      .clk(core_clk),
+      .enable(complete_now && (new_page == 1'(p))),
+      .test_enable(scan_en),
+      .gated_clk(settings_clk)
+    );
+
+    always_ff @(posedge settings_clk) begin
+      settings.frame <= header_beat ? beat_data[11:8] : load_frame;
+      settings.blocks <= header_beat ? beat_data[7:0] : load_blocks;
+      settings.k <= cfg_k;
+      settings.cwsize <= cfg_cwsize;
+      settings.pilots <= cfg_pilots;
     end
+
+    assign page_settings[p] = settings;
   end
 
   // STREAM CONTROL
@@ -287,8 +327,22 @@ module cwr_grant_lookup
   always_ff @(posedge core_clk) begin
     if (stream_start) begin
       stream_page <= stream_start_page;
+    end
+  end
+
+  logic stream_block_clk;
+
+  cwr_icg u_gate_stream_block (
+    .clk(core_clk),
+    .enable(stream_start || issue_read),
+    .test_enable(scan_en),
+    .gated_clk(stream_block_clk)
+  );
+
+  always_ff @(posedge stream_block_clk) begin
+    if (stream_start) begin
       stream_block <= '0;
-    end else if (issue_read) begin
+    end else begin
       stream_block <= stream_block + 8'd1;
     end
   end
@@ -455,10 +509,22 @@ module cwr_grant_lookup
   logic [1:0] fifo_read_pointer;
   page_settings_t fifo_settings;
 
-  always_ff @(posedge core_clk) begin
-    if (code_valid) begin
-      fifo[fifo_write_pointer] <= fifo_entry;
+  for (genvar i = 0; i < STREAM_DEPTH; i++) begin : g_fifo
+    logic entry_clk;
+    stream_entry_t entry;
+
+    cwr_icg u_gate_fifo (
+      .clk(core_clk),
+      .enable(code_valid && (fifo_write_pointer == 2'(i))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= fifo_entry;
     end
+
+    assign fifo[i] = entry;
   end
 
   always_ff @(posedge core_clk) begin

@@ -4,6 +4,7 @@ module cwr_ingest
 (
   input  logic                 core_clk,
   input  logic                 core_reset,
+  input  logic                 scan_en,
 
   input  logic                 eq_valid,
   output logic                 eq_ready,
@@ -158,16 +159,22 @@ module cwr_ingest
 
   always_comb begin
     frame_open_next = frame_open;
-    frame_block_next = frame_block;
     frame_symbol_next = frame_symbol;
     if (begin_accept) begin
       frame_open_next = 1'b1;
-      frame_block_next = new_last_block ? 8'd0 : 8'd1;
       frame_symbol_next = new_last_block ? 4'd1 : 4'd0;
     end else if (open_take) begin
       frame_open_next = !open_last_beat;
-      frame_block_next = open_last_block ? 8'd0 : frame_block + 8'd1;
       frame_symbol_next = open_last_block ? frame_symbol + 4'd1 : frame_symbol;
+    end
+  end
+
+  // The block position loads only under its gate, so it has no hold term
+  always_comb begin
+    if (begin_accept) begin
+      frame_block_next = new_last_block ? 8'd0 : 8'd1;
+    end else begin
+      frame_block_next = open_last_block ? 8'd0 : frame_block + 8'd1;
     end
   end
 
@@ -192,23 +199,51 @@ module cwr_ingest
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  logic frame_position_clk;
+  logic frame_size_clk;
+  logic beat_clk;
+
+  cwr_icg u_gate_frame_position (
+    .clk(core_clk),
+    .enable(begin_accept || open_take),
+    .test_enable(scan_en),
+    .gated_clk(frame_position_clk)
+  );
+
+  always_ff @(posedge frame_position_clk) begin
     frame_block <= frame_block_next;
-    frame_symbol <= frame_symbol_next;
-    if (begin_accept) begin
-      frame_blocks <= head_settings.blocks;
-      frame_k <= head_settings.k;
-    end
   end
 
   always_ff @(posedge core_clk) begin
-    if (take) begin
-      beat_data <= eq_data;
-      beat_sos <= eq_sos;
-      beat_eos <= eq_eos;
-      beat_sof <= eq_sof;
-      beat_frame <= eq_frame;
-    end
+    frame_symbol <= frame_symbol_next;
+  end
+
+  cwr_icg u_gate_frame_size (
+    .clk(core_clk),
+    .enable(begin_accept),
+    .test_enable(scan_en),
+    .gated_clk(frame_size_clk)
+  );
+
+  always_ff @(posedge frame_size_clk) begin
+    frame_blocks <= head_settings.blocks;
+    frame_k <= head_settings.k;
+  end
+
+  // INPUT REGISTER
+  cwr_icg u_gate_beat (
+    .clk(core_clk),
+    .enable(take),
+    .test_enable(scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= eq_data;
+    beat_sos <= eq_sos;
+    beat_eos <= eq_eos;
+    beat_sof <= eq_sof;
+    beat_frame <= eq_frame;
   end
 
   // SLOT RING
@@ -275,18 +310,42 @@ module cwr_ingest
   always_ff @(posedge core_clk) begin
     if (prefetch_start) begin
       prefetch_done <= 1'b0;
-      prefetch_block <= '0;
       prefetch_symbol <= '0;
-      prefetch_blocks <= head_settings.blocks;
-      prefetch_k <= head_settings.k;
-      prefetch_pilots <= head_settings.pilots;
-    end else if (ent_gnt) begin
-      prefetch_block <= prefetch_last_block ? 8'd0 : prefetch_block + 8'd1;
-      if (prefetch_last_block) begin
-        prefetch_symbol <= prefetch_symbol + 4'd1;
-        prefetch_done <= (prefetch_symbol == prefetch_k - 4'd1);
-      end
+    end else if (ent_gnt && prefetch_last_block) begin
+      prefetch_symbol <= prefetch_symbol + 4'd1;
+      prefetch_done <= (prefetch_symbol == prefetch_k - 4'd1);
     end
+  end
+
+  logic prefetch_block_clk;
+  logic prefetch_settings_clk;
+
+  cwr_icg u_gate_prefetch_block (
+    .clk(core_clk),
+    .enable(prefetch_start || ent_gnt),
+    .test_enable(scan_en),
+    .gated_clk(prefetch_block_clk)
+  );
+
+  always_ff @(posedge prefetch_block_clk) begin
+    if (prefetch_start) begin
+      prefetch_block <= '0;
+    end else begin
+      prefetch_block <= prefetch_last_block ? 8'd0 : prefetch_block + 8'd1;
+    end
+  end
+
+  cwr_icg u_gate_prefetch_settings (
+    .clk(core_clk),
+    .enable(prefetch_start),
+    .test_enable(scan_en),
+    .gated_clk(prefetch_settings_clk)
+  );
+
+  always_ff @(posedge prefetch_settings_clk) begin
+    prefetch_blocks <= head_settings.blocks;
+    prefetch_k <= head_settings.k;
+    prefetch_pilots <= head_settings.pilots;
   end
 
   // Reads in flight when the head page is discarded return stale words
@@ -311,10 +370,23 @@ module cwr_ingest
   assign pilot_byte = prefetch_pilots[64*pattern + 8*keep_second_symbol +: 8];
   assign arrive_mask = ~(ent_data[19:12] | pilot_byte);
 
-  always_ff @(posedge core_clk) begin
-    if (arrive) begin
-      entry_mask[entry_write_pointer] <= arrive_mask;
+  // One gate per entry, opened by the write that addresses it
+  for (genvar i = 0; i < ENTRY_DEPTH; i++) begin : g_entry
+    logic entry_clk;
+    logic [7:0] mask;
+
+    cwr_icg u_gate_entry_mask (
+      .clk(core_clk),
+      .enable(arrive && (entry_write_pointer == 2'(i))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      mask <= arrive_mask;
     end
+
+    assign entry_mask[i] = mask;
   end
 
   always_comb begin

@@ -149,11 +149,25 @@ module cwr_out_fifo (
   end
 
   // WRITE POINTER
-  always_ff @(posedge core_clk) begin
-    if (write_stop && read_done_seen) begin
+  // Its gate opens for the flush clear as well as for a write, or the pointer
+  // would keep its old value through a reset.
+  logic write_clear;
+  logic write_pointer_clk;
+
+  assign write_clear = write_stop && read_done_seen;
+
+  cwr_icg u_gate_write_pointer (
+    .clk(core_clk),
+    .enable(write_clear || write_take),
+    .test_enable(scan_en),
+    .gated_clk(write_pointer_clk)
+  );
+
+  always_ff @(posedge write_pointer_clk) begin
+    if (write_clear) begin
       write_bin <= '0;
       write_gray <= '0;
-    end else if (write_take) begin
+    end else begin
       write_bin <= write_bin_next;
       write_gray <= to_gray(write_bin_next);
     end
@@ -227,11 +241,20 @@ module cwr_out_fifo (
   assign read_take = dec_valid && dec_ready;
   assign read_fetch = read_running && read_more && (!read_valid || read_take);
 
-  always_ff @(posedge dec_clk) begin
+  logic read_pointer_clk;
+
+  cwr_icg u_gate_read_pointer (
+    .clk(dec_clk),
+    .enable(read_clear || read_fetch),
+    .test_enable(scan_en),
+    .gated_clk(read_pointer_clk)
+  );
+
+  always_ff @(posedge read_pointer_clk) begin
     if (read_clear) begin
       read_bin <= '0;
       read_gray <= '0;
-    end else if (read_fetch) begin
+    end else begin
       read_bin <= read_bin + 7'd1;
       read_gray <= to_gray(read_bin + 7'd1);
     end
