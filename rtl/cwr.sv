@@ -203,6 +203,7 @@ module cwr
   cwr_grant_lookup u_lookup (
     .core_clk(core_clk),
     .core_reset(core_reset),
+    .scan_en(scan_en),
     .map_valid(map_valid),
     .map_ready(map_ready),
     .map_data(map_data),
@@ -237,6 +238,7 @@ module cwr
   cwr_ingest u_ingest (
     .core_clk(core_clk),
     .core_reset(core_reset),
+    .scan_en(scan_en),
     .eq_valid(eq_valid),
     .eq_ready(eq_ready),
     .eq_data(eq_data),
@@ -271,6 +273,7 @@ module cwr
   cwr_context u_context (
     .core_clk(core_clk),
     .core_reset(core_reset),
+    .scan_en(scan_en),
     .ms_valid(ms_valid),
     .ms_ready(ms_ready),
     .ms(ms),
@@ -284,6 +287,7 @@ module cwr
   cwr_frame_store u_store (
     .core_clk(core_clk),
     .core_reset(core_reset),
+    .scan_en(scan_en),
     .st_wr_en(st_wr_en),
     .st_wr_slot(st_wr_slot),
     .st_wr_block(st_wr_block),
@@ -307,6 +311,7 @@ module cwr
   cwr_drain u_drain (
     .core_clk(core_clk),
     .core_reset(core_reset),
+    .scan_en(scan_en),
     .pq_valid(pq_valid),
     .pq_pop(pq_pop),
     .pq_head(pq_head),
@@ -332,6 +337,7 @@ module cwr
   cwr_out_fifo u_fifo (
     .core_clk(core_clk),
     .core_reset(core_reset),
+    .scan_en(scan_en),
     .wr_en(fifo_wr_en),
     .wr_data(fifo_wr_data),
     .wr_desc(fifo_wr_desc),

@@ -4,6 +4,7 @@ module cwr_context
 (
   input  logic      core_clk,
   input  logic      core_reset,
+  input  logic      scan_en,
 
   input  logic      ms_valid,
   output logic      ms_ready,
@@ -90,10 +91,17 @@ module cwr_context
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (accept) begin
-      in_ms <= ms;
-    end
+  logic in_ms_clk;
+
+  cwr_icg u_gate_in_ms (
+    .clk(core_clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gated_clk(in_ms_clk)
+  );
+
+  always_ff @(posedge in_ms_clk) begin
+    in_ms <= ms;
   end
 
   // Data cells per symbol
@@ -391,6 +399,7 @@ module cwr_context
 
   // CONTEXT REGISTER FILE
   cwr_regfile u_contexts (
+    .scan_en       (scan_en),
     .write_clk     (core_clk),
     .write_enable  (out_busy),
     .write_address (out_header.grant),
@@ -431,10 +440,22 @@ module cwr_context
   logic [2:0] read_pointer;
   logic [3:0] queue_count;
 
-  always_ff @(posedge core_clk) begin
-    if (push) begin
-      queue[write_pointer] <= out_entry;
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    logic entry_clk;
+    plan_t entry;
+
+    cwr_icg u_gate_queue (
+      .clk(core_clk),
+      .enable(push && (write_pointer == 3'(i))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= out_entry;
     end
+
+    assign queue[i] = entry;
   end
 
   always_ff @(posedge core_clk) begin
