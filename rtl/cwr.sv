@@ -183,6 +183,7 @@ module cwr
     .core_reset(core_reset),
     .core_rst_n(core_rst_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .cfg_valid(cfg_valid),
     .cfg_enable(cfg_enable),
     .cfg_k(cfg_k),

@@ -16,6 +16,7 @@ module cwr_regs
   input  logic         core_reset,
   input  logic         core_rst_n,
   input  logic         test_mode,
+  input  logic         scan_en,
 
   output logic         cfg_valid,
   output logic         cfg_enable,
@@ -118,6 +119,10 @@ module cwr_regs
   logic [3:0]   events;
   logic [15:0]  frames;
   logic [15:0]  core_result;              // held with core_ack
+  logic         config_load;
+  logic         profile_load;
+  logic         result_load;
+  logic         frames_load;
 
   // CROSSINGS
   cwr_reset_sync u_core_reset_view (
@@ -449,12 +454,15 @@ module cwr_regs
   end
 
   // CORE CONFIGURATION
+  assign config_load = core_start && (xfer_op == OP_CONFIG);
+  assign profile_load = core_start && (xfer_op == OP_PROFILE);
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       cfg_valid <= 1'b0;
       enable_copy <= 1'b0;
       cfg_enable <= 1'b0;
-    end else if (core_start && (xfer_op == OP_CONFIG)) begin
+    end else if (config_load) begin
       cfg_valid <= 1'b1;
       enable_copy <= ctrl_enable;
       cfg_enable <= ctrl_enable;
@@ -463,19 +471,33 @@ module cwr_regs
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (core_start && (xfer_op == OP_CONFIG)) begin
-      cfg_k <= ctrl_k;
-      cfg_cwsize <= cwsize;
-      cfg_pilots <= pilots;
-    end
+  logic config_clk;
+
+  cwr_icg u_gate_config (
+    .clk(core_clk),
+    .enable(config_load),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    cfg_k <= ctrl_k;
+    cfg_cwsize <= cwsize;
+    cfg_pilots <= pilots;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (core_start && (xfer_op == OP_PROFILE)) begin
-      prof_wr_addr <= prof_addr;
-      prof_wr_data <= {prof_hi, prof_lo};
-    end
+  logic profile_clk;
+
+  cwr_icg u_gate_profile (
+    .clk(core_clk),
+    .enable(profile_load),
+    .test_enable(scan_en),
+    .gated_clk(profile_clk)
+  );
+
+  always_ff @(posedge profile_clk) begin
+    prof_wr_addr <= prof_addr;
+    prof_wr_data <= {prof_hi, prof_lo};
   end
 
   // STATUS AND FRAME COUNT
@@ -486,23 +508,49 @@ module cwr_regs
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       sticky <= '0;
-      frames <= '0;
+    end else if (core_start && (xfer_op == OP_STATUS)) begin
+      sticky <= events;
     end else begin
-      if (core_start && (xfer_op == OP_STATUS)) begin
-        sticky <= events;
-      end else begin
-        sticky <= sticky | events;
-      end
-      if (ev_frame_done) begin
-        frames <= frames + 16'd1;
-      end
+      sticky <= sticky | events;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (core_start && (xfer_op == OP_STATUS)) begin
+  // The count's gate opens for the core reset as well as for a frame, or the
+  // clear would never reach it and a FRAMES read after a reset would be stale.
+  logic frames_clk;
+
+  assign frames_load = core_reset || ev_frame_done;
+
+  cwr_icg u_gate_frames (
+    .clk(core_clk),
+    .enable(frames_load),
+    .test_enable(scan_en),
+    .gated_clk(frames_clk)
+  );
+
+  always_ff @(posedge frames_clk) begin
+    if (core_reset) begin
+      frames <= '0;
+    end else begin
+      frames <= frames + 16'd1;
+    end
+  end
+
+  logic result_clk;
+
+  assign result_load = core_start && ((xfer_op == OP_STATUS) || (xfer_op == OP_FRAMES));
+
+  cwr_icg u_gate_result (
+    .clk(core_clk),
+    .enable(result_load),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (xfer_op == OP_STATUS) begin
       core_result <= {12'd0, sticky};
-    end else if (core_start && (xfer_op == OP_FRAMES)) begin
+    end else begin
       core_result <= frames;
     end
   end
