@@ -80,11 +80,13 @@ module cwr_drain
     end
   end
 
+  // The build registers are read only while build_valid is set, so they load
+  // only with a popped entry and hold otherwise.
   logic build_clk;
 
   cwr_icg u_gate_build (
     .clk(core_clk),
-    .enable(load_build),
+    .enable(pq_pop),
     .test_enable(scan_en),
     .gated_clk(build_clk)
   );
@@ -149,7 +151,7 @@ module cwr_drain
 
   cwr_icg u_gate_next (
     .clk(core_clk),
-    .enable(load_next),
+    .enable(load_next && build_valid),
     .test_enable(scan_en),
     .gated_clk(next_clk)
   );
@@ -233,8 +235,9 @@ module cwr_drain
   end
 
   // WALK TABLES
-  // These follow the next entry while no walk runs and freeze at the take,
-  // so their load enable never waits on frame_written.
+  // These load only at a descriptor take, which never falls in a walk. The
+  // lanes read them in a beat's cycle and the next, both before the edge of
+  // the following take, so every beat sees its own minislot's tables.
   logic [6:0] walk_cells;
   logic [7:1][5:0] walk_start;
   logic [7:0][7:0] walk_present;
@@ -265,7 +268,7 @@ module cwr_drain
 
   cwr_icg u_gate_walk (
     .clk(core_clk),
-    .enable(!walking),
+    .enable(take_descriptor),
     .test_enable(scan_en),
     .gated_clk(walk_clk)
   );
@@ -305,7 +308,8 @@ module cwr_drain
 
   // DESCRIPTORS
   // Two buffers, because the next take can come two cycles after this one
-  // while the packer still needs this descriptor two cycles later.
+  // while the packer still needs this descriptor two cycles later. A buffer
+  // loads only at the take that selects it.
   logic [1:0][DESCRIPTOR_BITS-1:0] descriptor_buffer;
   logic descriptor_select;
   logic [127:0] next_descriptor;
@@ -326,7 +330,7 @@ module cwr_drain
 
     cwr_icg u_gate_descriptor_buffer (
       .clk(core_clk),
-      .enable(!walking && (descriptor_select == 1'(i))),
+      .enable(take_descriptor && (descriptor_select == 1'(i))),
       .test_enable(scan_en),
       .gated_clk(buffer_clk)
     );
