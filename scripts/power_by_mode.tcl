@@ -62,22 +62,37 @@ set core_period_ns [expr {[get_property [get_clocks $core_clock] period] * [sta:
 # frequency does not follow the core (dec_clk, reg_clk, scan_clk and clk_a's own leg) keep theirs.
 # Shift has no workload. Random scan data flips a chain flop on half the cycles, and every
 # signal pin is given that rate, which bounds the logic behind the flops from above.
+# A SAIF comes from a simulation in the mode itself and is read as it stands.
+set workload [setting WORKLOAD signoff]
 if {$mode eq "shift"} {
+  set workload shift
   set_power_activity -input -activity $shift_activity -clock scan_clk
   set_power_activity -global -activity $shift_activity -clock scan_clk
   set source "toggle rate $shift_activity a scan_clk cycle on every input and signal pin"
+} elseif {[file extension $activity] eq ".saif"} {
+  if {![file isfile $activity]} {
+    error "no activity file $activity"
+  }
+  set scope [setting SAIF_SCOPE inservice_tb/dut]
+  read_saif -scope $scope $activity
+  set select_pin [lindex [get_pins -of_objects [get_nets clk_sel]] 0]
+  set select [lindex [get_property $select_pin activity] 1]
+  if {$select ne "" && $select != [expr {$mode eq "mode_b" ? 1 : 0}]} {
+    error "$activity was simulated with clk_sel at duty $select, which is not $mode"
+  }
+  set source "SAIF $activity, scope $scope"
 } else {
   set handle [open $activity]
   while {[gets $handle line] >= 0} {
     if {[string match {set "::so::activity(*} $line] && [regexp {^::so::activity\((.*)\)$} [lindex $line 1] -> name]} {
-      set workload($name) [lindex $line 2]
+      set recorded($name) [lindex $line 2]
     }
   }
   close $handle
-  if {![info exists workload(clk_a)] || ![info exists workload(clk_sel)] || [lindex $workload(clk_sel) 1] != 0} {
+  if {![info exists recorded(clk_a)] || ![info exists recorded(clk_sel)] || [lindex $recorded(clk_sel) 1] != 0} {
     error "$activity is not a workload in mode A"
   }
-  set workload_period_ns [expr {2e9 / [lindex $workload(clk_a) 0]}]
+  set workload_period_ns [expr {2e9 / [lindex $recorded(clk_a) 0]}]
   set scale [expr {$workload_period_ns / $core_period_ns}]
 
   set fixed [dict create]
@@ -102,11 +117,11 @@ if {$mode eq "shift"} {
     foreach object $objects {
       set full_name [get_full_name $object]
       set name [string map {\\ {} / .} $full_name]
-      if {![info exists workload($name)]} {
+      if {![info exists recorded($name)]} {
         incr missing
         continue
       }
-      lassign $workload($name) density duty
+      lassign $recorded($name) density duty
       if {![dict exists $fixed $full_name]} {
         set density [expr {$density * $scale}]
       }
@@ -118,13 +133,44 @@ if {$mode eq "shift"} {
   puts "activity: $annotated pins and ports from $activity, $missing without, [dict size $fixed] kept at their own clock"
 }
 
+# ANNOTATION
+# Every pin of a cell with a function must carry the workload's own activity. A pin left to
+# the timer's propagated default means the simulation and the layout do not match.
+if {$mode ne "shift"} {
+  set pins 0
+  set annotated 0
+  set others [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    incr pins
+    set origin [lindex [get_property $pin activity] 2]
+    if {$origin in {user saif vcd}} {
+      incr annotated
+    } else {
+      dict incr others $origin
+      if {[dict get $others $origin] <= 3} {
+        puts "  not annotated: [get_full_name $pin] ($origin)"
+      }
+    }
+  }
+  set least [setting ANNOTATED_MIN 0.95]
+  puts [format "annotation: %d of %d pins (%.2f%%) carry the workload's activity" $annotated $pins \
+    [expr {100.0 * $annotated / max($pins, 1)}]]
+  dict for {origin count} $others {
+    puts "  $count pins with $origin activity"
+  }
+  if {$annotated < $least * $pins} {
+    error [format "only %d of %d pins are annotated, under the %.0f%% needed" $annotated $pins [expr {100 * $least}]]
+  }
+}
+
 # POWER
 # design_power gives total, sequential, combinational, clock, macro and pad, each as
 # internal, switching, leakage and total in watts.
 report_power -digits 4
 set groups {total sequential combinational clock macro pad}
 set figures [sta::design_power [sta::cmd_scene]]
-set report [open $out/power_${mode}_$corner.tsv w]
+set tag [expr {$workload in {signoff shift} ? "" : "_$workload"}]
+set report [open $out/power_${mode}_$corner$tag.tsv w]
 puts $report "group\tinternal_mw\tswitching_mw\tleakage_mw\ttotal_mw"
 foreach group $groups {
   set first [expr {4 * [lsearch $groups $group]}]
@@ -144,4 +190,4 @@ close $report
 puts [format "power %s at %s, core clock %s at %.5f ns, %s" $mode $corner $core_clock $core_period_ns $source]
 puts [format "total %.3f mW, with the specification's macro power %.3f mW" \
   [expr {[lindex $figures 3] * 1e3}] [expr {[lindex $figures 3] * 1e3 + $stated}]]
-puts "wrote $out/power_${mode}_$corner.tsv"
+puts "wrote $out/power_${mode}_$corner$tag.tsv"
