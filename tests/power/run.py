@@ -20,6 +20,40 @@ class CheckError(Exception):
     pass
 
 
+# Verilator counts transitions and time high from $dumpvars on, but its DURATION runs from
+# time 0 and the time before the window is added to every net's T0. Both are cut back to the
+# window, so that the timer divides the window's counts by the window's length.
+def window_saif(raw, saif, lines):
+    opens = [float(re.match(r"([\d.]+) ns: window opens", line).group(1)) for line in lines
+             if re.match(r"[\d.]+ ns: window opens", line)]
+    closes = [float(re.match(r"([\d.]+) ns: window closes", line).group(1)) for line in lines
+              if re.match(r"[\d.]+ ns: window closes", line)]
+    if len(opens) != 1 or len(closes) != 1:
+        raise CheckError("the run log does not give the window")
+    with open(raw) as text:
+        content = text.read()
+    duration = re.search(r"\(DURATION (\d+)\)", content)
+    if duration is None:
+        raise CheckError("%s has no DURATION" % raw)
+    total = int(duration.group(1))
+    window = int(round((closes[0] - opens[0]) * 1000))
+    if not 0 < window <= total:
+        raise CheckError("window of %d ps in a run of %d ps" % (window, total))
+    before = total - window
+    content = content.replace(duration.group(0), "(DURATION %d)" % window, 1)
+
+    def cut(match):
+        low, high = int(match.group(1)) - before, int(match.group(2))
+        if low < 0 or low + high > window + 1:
+            raise CheckError("a net's T0 %s and T1 %s do not fit the window" % match.groups())
+        return "(T0 %d) (T1 %d)" % (low, high)
+
+    content = re.sub(r"\(T0 (\d+)\) \(T1 (\d+)\)", cut, content)
+    with open(saif, "w") as out:
+        out.write(content)
+    return window, total
+
+
 # The kit's sequential models without their timing checks, as the scan flush simulation uses them.
 def scan_flush_module():
     spec = importlib.util.spec_from_file_location("scan_flush", os.path.join(ROOT, "tests", "scan_flush", "run.py"))
@@ -119,10 +153,11 @@ def main():
         jobs = {}
         for mode in arguments.modes:
             saif = os.path.join(work, "%s.saif" % mode)
-            if os.path.exists(saif):
-                os.remove(saif)
+            for path in (saif, saif + ".raw"):
+                if os.path.exists(path):
+                    os.remove(path)
             log = open(os.path.join(work, "%s.log" % mode), "w")
-            command = [binary, "+clk_sel=%d" % MODES[mode], "+case_dir=" + case_dir, "+saif=" + saif]
+            command = [binary, "+clk_sel=%d" % MODES[mode], "+case_dir=" + case_dir, "+saif=" + saif + ".raw"]
             jobs[mode] = (subprocess.Popen(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
                                            stdin=subprocess.DEVNULL), log, saif, time.time())
             if len(jobs) >= arguments.threads:
@@ -141,10 +176,12 @@ def main():
             if code != 0 or verdict != ["INSERVICE PASS"]:
                 failures.append("%s: %s (exit %d, log %s)" % (mode, verdict[0] if verdict else "no verdict", code,
                                                              log.name))
-            elif not os.path.isfile(saif) or os.path.getsize(saif) < 1000:
+            elif not os.path.isfile(saif + ".raw") or os.path.getsize(saif + ".raw") < 1000:
                 failures.append("%s wrote no SAIF" % mode)
             else:
-                print("%s: %.0f s wall, SAIF %s (%.1f MB)" % (mode, seconds, saif, os.path.getsize(saif) / 1e6))
+                window, total = window_saif(saif + ".raw", saif, lines)
+                print("%s: %.0f s wall, SAIF %s (%.1f MB) over the %.3f us window of a %.3f us run" % (
+                    mode, seconds, saif, os.path.getsize(saif) / 1e6, window / 1e6, total / 1e6))
         if failures:
             raise CheckError("; ".join(failures))
     except CheckError as error:
