@@ -68,6 +68,9 @@ foreach {name record} $cells {
 puts "breakdown: first pass done, [clock format [clock seconds] -format %T]"
 # The flop clock figure is a register's internal power with its clock pin toggling as in the
 # workload and every other pin of it held (density 0, duty kept).
+# Every duty is read before the first change, because each change makes the timer propagate
+# the activities again on the next read.
+set held {}
 foreach {name record} $cells {
   lassign $record inst cell unit class
   if {$class ne "register"} {
@@ -75,10 +78,12 @@ foreach {name record} $cells {
   }
   foreach pin [get_pins -of_objects $inst] {
     if {![sta::is_clock $pin]} {
-      lassign [get_property $pin activity] density duty
-      sta::set_power_pin_activity $pin 0.0 $duty
+      lappend held $pin [lindex [get_property $pin activity] 1]
     }
   }
+}
+foreach {pin duty} $held {
+  sta::set_power_pin_activity $pin 0.0 $duty
 }
 foreach {name record} $cells {
   lassign $record inst cell unit class
@@ -118,11 +123,9 @@ foreach {name record} $cells {
   if {![dict exists $units $unit]} {
     dict set units $unit [dict create cells 0 clock_tree 0.0 flop_clock 0.0 data 0.0 leakage 0.0 macros 0.0]
   }
-  dict with units $unit {
-    incr cells
-    foreach column $columns {
-      set $column [expr {[set $column] + [dict get $share $column]}]
-    }
+  dict set units $unit cells [expr {[dict get $units $unit cells] + 1}]
+  foreach column $columns {
+    dict set units $unit $column [expr {[dict get $units $unit $column] + [dict get $share $column]}]
   }
 }
 
