@@ -1,7 +1,6 @@
 `timescale 1ns / 1ps
 
 module inservice_tb;
-  /* verilator tracing_off */
 
   // CASE LIMITS
   localparam int REG_WRITES_MAX = 512;
@@ -101,8 +100,6 @@ module inservice_tb;
 
   wire core_clock = clk_sel ? clk_b : clk_a;
 
-  // Only the netlist is traced.
-  /* verilator tracing_on */
   cwr dut (
     .clk_a(clk_a),
     .clk_b(clk_b),
@@ -141,11 +138,9 @@ module inservice_tb;
     .reg_wdata(reg_wdata),
     .reg_rdata(reg_rdata)
   );
-  /* verilator tracing_off */
 
   // CASE DATA
   string case_dir = "tests/cases/inservice/";
-  string saif_path = "inservice.saif";
   logic [31:0] params [0:15];
   logic [39:0] reg_mem [0:REG_WRITES_MAX-1];
   logic [81:0] map_mem [0:MAP_BEATS_MAX-1];
@@ -170,7 +165,6 @@ module inservice_tb;
     if ($value$plusargs("clk_sel=%d", value))
       clk_sel = value[0];
     void'($value$plusargs("case_dir=%s", case_dir));
-    void'($value$plusargs("saif=%s", saif_path));
     $readmemh({case_dir, "params.hex"}, params);
     if (params[P_REG_WRITES] > REG_WRITES_MAX || params[P_MAP_BEATS] > MAP_BEATS_MAX
         || params[P_EQ_BEATS] > EQ_BEATS_MAX || params[P_EXP_BEATS] > EXP_BEATS_MAX
@@ -243,8 +237,7 @@ module inservice_tb;
     #1000.0;
     @(posedge core_clock);
     window_start = $realtime;
-    $dumpfile(saif_path);
-    $dumpvars(0, dut);
+    activity_window::open = 1'b1;
     window_open = 1'b1;
     $display("%0.3f ns: window opens for %0d ns", $realtime, params[P_WINDOW_NS]);
 
@@ -258,6 +251,8 @@ module inservice_tb;
     if (rdata[15:0] != params[P_FRAMES])
       fail($sformatf("FRAMES reads %0d where %0d frames were sent", rdata[15:0], params[P_FRAMES]));
     #(window_start + params[P_WINDOW_NS] - $realtime);
+    activity_window::open = 1'b0;
+    #1.0;
     finish_run();
   end
 

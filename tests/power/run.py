@@ -20,38 +20,69 @@ class CheckError(Exception):
     pass
 
 
-# Verilator counts transitions and time high from $dumpvars on, but its DURATION runs from
-# time 0 and the time before the window is added to every net's T0. Both are cut back to the
-# window, so that the timer divides the window's counts by the window's length.
-def window_saif(raw, saif, lines):
-    opens = [float(re.match(r"([\d.]+) ns: window opens", line).group(1)) for line in lines
-             if re.match(r"[\d.]+ ns: window opens", line)]
-    closes = [float(re.match(r"([\d.]+) ns: window closes", line).group(1)) for line in lines
-              if re.match(r"[\d.]+ ns: window closes", line)]
-    if len(opens) != 1 or len(closes) != 1:
-        raise CheckError("the run log does not give the window")
-    with open(raw) as text:
-        content = text.read()
-    duration = re.search(r"\(DURATION (\d+)\)", content)
-    if duration is None:
-        raise CheckError("%s has no DURATION" % raw)
-    total = int(duration.group(1))
-    window = int(round((closes[0] - opens[0]) * 1000))
-    if not 0 < window <= total:
-        raise CheckError("window of %d ps in a run of %d ps" % (window, total))
-    before = total - window
-    content = content.replace(duration.group(0), "(DURATION %d)" % window, 1)
+# ACTIVITY COUNTER
+# Every net that reaches a cell pin or a port gets one bit of the counter, bound into the
+# netlist's module. The pins of a bus pin are listed from the bits of its concatenation.
+def counted_nets(netlist):
+    nets = {}
+    pins = []
+    for port, (kind, width) in netlist.ports.items():
+        bits = [port] if width is None else ["%s[%d]" % (port, bit) for bit in range(min(width), max(width) + 1)]
+        for bit in bits:
+            nets.setdefault(bit, len(nets))
+    for instance in netlist.instances:
+        name = instance.name[1:] if instance.name.startswith("\\") else instance.name
+        name = name.replace("/", ".")
+        for pin, (connection, _, _) in instance.pins.items():
+            if isinstance(connection, list):
+                for position, part in enumerate(connection):
+                    if part is not None:
+                        pins.append(("%s.%s[%d]" % (name, pin, len(connection) - 1 - position), part))
+            elif connection is not None:
+                pins.append(("%s.%s" % (name, pin), connection))
+    for _, net in pins:
+        nets.setdefault(net, len(nets))
+    return nets, pins
 
-    def cut(match):
-        low, high = int(match.group(1)) - before, int(match.group(2))
-        if low < 0 or low + high > window + 1:
-            raise CheckError("a net's T0 %s and T1 %s do not fit the window" % match.groups())
-        return "(T0 %d) (T1 %d)" % (low, high)
 
-    content = re.sub(r"\(T0 (\d+)\) \(T1 (\d+)\)", cut, content)
-    with open(saif, "w") as out:
-        out.write(content)
-    return window, total
+def counter_bind(nets, path):
+    words = (len(nets) + 63) // 64
+    order = sorted(nets, key=nets.get)
+    references = [net + " " if net.startswith("\\") else net for net in order]
+    references += ["1'b0"] * (64 * words - len(references))
+    with open(path, "w") as out:
+        out.write("bind cwr cwr_activity #(.WORDS(%d)) activity (.nets({\n" % words)
+        out.write(",\n".join(reversed(references)))
+        out.write("\n}));\n")
+    return words
+
+
+# Counts become transitions per second and the share of the window spent high, per port and
+# per cell pin, under the names that power_by_mode.tcl reads.
+def activity_file(counts, nets, pins, ports, window_ns, path):
+    with open(counts) as text:
+        header = text.readline().split()
+        rows = text.read().split("\n")
+    window_ps, words = int(header[0]), int(header[1])
+    if abs(window_ps - window_ns * 1000) > 2:
+        raise CheckError("%s covers %d ps where the window is %d ns" % (counts, window_ps, window_ns))
+    if words * 64 < len(nets):
+        raise CheckError("%s holds %d words for %d nets" % (counts, words, len(nets)))
+    figures = []
+    for index in range(len(nets)):
+        toggles, high = rows[index].split()
+        figures.append((int(toggles) / (window_ps * 1e-12), int(high) / window_ps))
+    names = []
+    for port, (kind, width) in ports.items():
+        bits = [port] if width is None else ["%s[%d]" % (port, bit) for bit in range(min(width), max(width) + 1)]
+        names += [(bit, bit) for bit in bits]
+    names += pins
+    with open(path, "w") as out:
+        for name, net in names:
+            density, duty = figures[nets[net]]
+            escaped = re.sub(r'([\[\]$"\\])', r"\\\1", name)
+            out.write('set "::so::activity(%s)" {%.6g %.6f}\n' % (escaped, density, duty))
+    return len(names), window_ps
 
 
 # The kit's sequential models without their timing checks, as the scan flush simulation uses them.
@@ -105,7 +136,7 @@ def simulation_netlist(source, target, known):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="In-service workload on the final netlist, zero delay, with SAIF.")
+    parser = argparse.ArgumentParser(description="In-service workload on the final netlist, zero delay, with its activity per pin.")
     parser.add_argument("--netlist", default=os.environ.get("NETLIST", os.path.join("build", "flow", "6_final.v")))
     parser.add_argument("--work", default=os.environ.get("INSERVICE_WORK", os.path.join("build", "power", "inservice")))
     parser.add_argument("--case", default=os.path.join("tests", "cases", "inservice"))
@@ -124,64 +155,78 @@ def main():
             raise CheckError("no case in %s (tests/cases/gen_inservice.py writes it)" % case_dir)
 
         # MODELS AND NETLIST
-        models = scan_flush_module().model_files(work)
+        flush = scan_flush_module()
+        models = flush.model_files(work)
         simulated = os.path.join(work, "netlist.v")
         dropped, instances = simulation_netlist(netlist_path, simulated, module_names(models))
         print("netlist %s: %d instances simulated, %d physical-only cells dropped" % (
             netlist_path, instances, dropped))
+        with open(simulated) as text:
+            netlist = flush.read_netlist(text.read())
+        nets, pins = counted_nets(netlist)
+        bind = os.path.join(work, "activity_bind.sv")
+        words = counter_bind(nets, bind)
+        print("activity counter: %d nets in %d words, %d cell pins" % (len(nets), words, len(pins)))
+        with open(os.path.join(case_dir, "params.hex")) as text:
+            words_in_case = [line.split()[0] for line in text if line.strip() and not line.startswith("//")]
+            window_ns = int(words_in_case[9], 16)
 
         # BUILD
-        # Tracing this netlist stops Verilator 5.046 with an internal error in V3Localize unless its
-        # gate and DFG optimizations are off.
         build_start = time.time()
         binary = os.path.join(work, "obj", "inservice")
         if os.path.exists(binary):
             os.remove(binary)
-        run(["verilator", "--binary", "--timing", "--trace-saif", "--timescale", "1ns/1ps",
+        run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN", "-Wno-SPECIFYIGN",
-             "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--trace-max-array", "1", "-fno-gate", "-fno-dfg", "--top-module", "inservice_tb", "--Mdir", os.path.join(work, "obj"),
+             "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--top-module", "inservice_tb", "--Mdir", os.path.join(work, "obj"),
              "-o", "inservice", "-j", str(arguments.threads), "--output-split", "20000", "--output-split-cfuncs", "2000",
              "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1",
-             os.path.join(HERE, "inservice_tb.sv"), simulated, *models],
+             os.path.join(HERE, "activity_counter.sv"), os.path.join(HERE, "inservice_tb.sv"), simulated, *models, bind,
+             os.path.join(HERE, "activity_counter.cpp")],
             os.path.join(work, "build.log"), 3600)
         if not os.path.isfile(binary):
             raise CheckError("verilator built no binary (log %s)" % os.path.join(work, "build.log"))
         print("build %.0f s" % (time.time() - build_start))
 
         # RUNS
-        # The modes run side by side, one thread each.
-        jobs = {}
-        for mode in arguments.modes:
-            saif = os.path.join(work, "%s.saif" % mode)
-            for path in (saif, saif + ".raw"):
-                if os.path.exists(path):
-                    os.remove(path)
-            log = open(os.path.join(work, "%s.log" % mode), "w")
-            command = [binary, "+clk_sel=%d" % MODES[mode], "+case_dir=" + case_dir, "+saif=" + saif + ".raw"]
-            jobs[mode] = (subprocess.Popen(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
-                                           stdin=subprocess.DEVNULL), log, saif, time.time())
-            if len(jobs) >= arguments.threads:
-                break
+        # The modes run side by side, one thread each, as many at a time as there are threads.
         failures = []
-        for mode, (process, log, saif, began) in jobs.items():
-            code = process.wait(timeout=7200)
-            log.close()
-            seconds = time.time() - began
-            with open(log.name) as text:
-                lines = text.read().splitlines()
-            for line in lines:
-                if line.startswith(("decoder beats", "case ", "INSERVICE")) or "ERROR" in line or "window" in line:
-                    print("%s: %s" % (mode, line))
-            verdict = [line for line in lines if line.startswith("INSERVICE")]
-            if code != 0 or verdict != ["INSERVICE PASS"]:
-                failures.append("%s: %s (exit %d, log %s)" % (mode, verdict[0] if verdict else "no verdict", code,
-                                                             log.name))
-            elif not os.path.isfile(saif + ".raw") or os.path.getsize(saif + ".raw") < 1000:
-                failures.append("%s wrote no SAIF" % mode)
-            else:
-                window, total = window_saif(saif + ".raw", saif, lines)
-                print("%s: %.0f s wall, SAIF %s (%.1f MB) over the %.3f us window of a %.3f us run" % (
-                    mode, seconds, saif, os.path.getsize(saif) / 1e6, window / 1e6, total / 1e6))
+        waiting = list(arguments.modes)
+        while waiting:
+            jobs = {}
+            while waiting and len(jobs) < max(arguments.threads, 1):
+                mode = waiting.pop(0)
+                counts = os.path.join(work, "%s_counts.txt" % mode)
+                activity = os.path.join(work, "%s_activity.tcl" % mode)
+                for path in (counts, activity):
+                    if os.path.exists(path):
+                        os.remove(path)
+                log = open(os.path.join(work, "%s.log" % mode), "w")
+                command = [binary, "+clk_sel=%d" % MODES[mode], "+case_dir=" + case_dir, "+activity=" + counts]
+                jobs[mode] = (subprocess.Popen(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
+                                               stdin=subprocess.DEVNULL), log, counts, activity, time.time())
+            for mode, (process, log, counts, activity, began) in jobs.items():
+                code = process.wait(timeout=7200)
+                log.close()
+                seconds = time.time() - began
+                with open(log.name) as text:
+                    lines = text.read().splitlines()
+                for line in lines:
+                    if line.startswith(("decoder beats", "case ", "INSERVICE", "ACTIVITY", "- Verilator: $finish")) \
+                            or "ERROR" in line or "window" in line or "activity of" in line:
+                        print("%s: %s" % (mode, line))
+                verdict = [line for line in lines if line.startswith("INSERVICE")]
+                if any(line.startswith("ACTIVITY FAIL") for line in lines):
+                    failures.append("%s: the activity counts were not written (log %s)" % (mode, log.name))
+                elif code != 0 or verdict != ["INSERVICE PASS"]:
+                    failures.append("%s: %s (exit %d, log %s)" % (mode, verdict[0] if verdict else "no verdict",
+                                                                 code, log.name))
+                elif not os.path.isfile(counts):
+                    failures.append("%s wrote no activity counts" % mode)
+                else:
+                    entries, window_ps = activity_file(counts, nets, pins, netlist.ports, window_ns, activity)
+                    print("%s: %.0f s wall, %s with %d pins and ports over the %.3f us window" % (
+                        mode, seconds, activity, entries, window_ps / 1e6))
         if failures:
             raise CheckError("; ".join(failures))
     except CheckError as error:
