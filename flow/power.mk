@@ -53,5 +53,5 @@ power-inservice-sim:
 power-inservice: power-inservice-sim
 	for file in $(POWER_DB) $(POWER_SPEF); do \
 	  test -f $$file || { echo "power-inservice: FAIL $$file is missing"; exit 1; }; done
-	$(call breakdown_run,mode_a,inservice,$(abspath $(INSERVICE_WORK))/mode_a.saif)
-	$(call breakdown_run,mode_b,inservice,$(abspath $(INSERVICE_WORK))/mode_b.saif)
+	$(call breakdown_run,mode_a,inservice,$(abspath $(INSERVICE_WORK))/mode_a_activity.tcl)
+	$(call breakdown_run,mode_b,inservice,$(abspath $(INSERVICE_WORK))/mode_b_activity.tcl)

@@ -56,32 +56,23 @@ set core_clock [dict get {mode_a clk_a mode_b clk_b shift scan_clk} $mode]
 set core_period_ns [expr {[get_property [get_clocks $core_clock] period] * [sta::unit_scale time] * 1e9}]
 
 # ACTIVITY
-# The workload runs in mode A, and the sign-off's activity file gives each pin and port its
-# transitions per second and duty. Mode B takes the same activity per core cycle, so every
-# rate is scaled by the ratio of the two core periods. The ports and networks of clocks whose
-# frequency does not follow the core (dec_clk, reg_clk, scan_clk and clk_a's own leg) keep theirs.
+# An activity file gives each pin and port its transitions per second and duty. The sign-off
+# workload runs in mode A, and mode B takes the same activity per core cycle, so every rate is
+# scaled by the ratio of the two core periods. The ports and networks of clocks whose frequency
+# does not follow the core (dec_clk, reg_clk, scan_clk and clk_a's own leg) keep theirs.
+# The in-service workload is simulated in each mode and read as it stands.
 # Shift has no workload. Random scan data flips a chain flop on half the cycles, and every
 # signal pin is given that rate, which bounds the logic behind the flops from above.
-# A SAIF comes from a simulation in the mode itself and is read as it stands.
 set workload [setting WORKLOAD signoff]
 if {$mode eq "shift"} {
   set workload shift
   set_power_activity -input -activity $shift_activity -clock scan_clk
   set_power_activity -global -activity $shift_activity -clock scan_clk
   set source "toggle rate $shift_activity a scan_clk cycle on every input and signal pin"
-} elseif {[file extension $activity] eq ".saif"} {
+} else {
   if {![file isfile $activity]} {
     error "no activity file $activity"
   }
-  set scope [setting SAIF_SCOPE inservice_tb/dut]
-  read_saif -scope $scope $activity
-  set select_pin [lindex [get_pins -of_objects [get_nets clk_sel]] 0]
-  set select [lindex [get_property $select_pin activity] 1]
-  if {$select ne "" && $select != [expr {$mode eq "mode_b" ? 1 : 0}]} {
-    error "$activity was simulated with clk_sel at duty $select, which is not $mode"
-  }
-  set source "SAIF $activity, scope $scope"
-} else {
   set handle [open $activity]
   while {[gets $handle line] >= 0} {
     if {[string match {set "::so::activity(*} $line] && [regexp {^::so::activity\((.*)\)$} [lindex $line 1] -> name]} {
@@ -89,11 +80,23 @@ if {$mode eq "shift"} {
     }
   }
   close $handle
-  if {![info exists recorded(clk_a)] || ![info exists recorded(clk_sel)] || [lindex $recorded(clk_sel) 1] != 0} {
-    error "$activity is not a workload in mode A"
+  if {![info exists recorded(clk_a)] || ![info exists recorded(clk_sel)]} {
+    error "$activity gives no activity for clk_a and clk_sel"
   }
-  set workload_period_ns [expr {2e9 / [lindex $recorded(clk_a) 0]}]
-  set scale [expr {$workload_period_ns / $core_period_ns}]
+  set select [lindex $recorded(clk_sel) 1]
+  if {$workload eq "signoff"} {
+    if {$select != 0} {
+      error "$activity is not a workload in mode A"
+    }
+    set workload_period_ns [expr {2e9 / [lindex $recorded(clk_a) 0]}]
+    set scale [expr {$workload_period_ns / $core_period_ns}]
+  } else {
+    if {$select != ($mode eq "mode_b" ? 1 : 0)} {
+      error "$activity was simulated with clk_sel at duty $select, which is not $mode"
+    }
+    set workload_period_ns $core_period_ns
+    set scale 1.0
+  }
 
   set fixed [dict create]
   if {$scale != 1.0} {
@@ -129,7 +132,8 @@ if {$mode eq "shift"} {
       incr annotated
     }
   }
-  set source [format "workload activity, core clock %.5f ns in the run, scaled by %.4f" $workload_period_ns $scale]
+  set source [format "%s activity from %s, core clock %.5f ns in the run, scaled by %.4f" $workload $activity \
+    $workload_period_ns $scale]
   puts "activity: $annotated pins and ports from $activity, $missing without, [dict size $fixed] kept at their own clock"
 }
 
