@@ -225,29 +225,273 @@ In-service workload
 The in-service stimulus (``tests/cases/inservice``, written by
 ``tests/cases/gen_inservice.py``) is two frames of eight symbols of 238
 beats, one symbol every 20 us, with the next page loaded ahead and
-``dec_ready`` high, over a window of 320 us. ``tests/power/run.py``
-simulates it on the final netlist without delays (zero-delay, the kit's cell
-models and ``tb/macros``) with Verilator, traces only the netlist into a SAIF
-and checks every decoder beat against the model.
+``dec_ready`` high. The measured window is 320 us. It opens with the first
+symbol and closes 15 us (mode B) to 16 us (mode A) after the last decoder
+beat of the second frame. ``tests/power/run.py`` simulates the 1.2 final
+netlist with Verilator 5.046 without delays (zero-delay, the kit's RVT cell
+models for every flavour, ``tb/macros`` for the SRAMs). A counter bound into
+the netlist's module counts the transitions and the time high of all 64,232
+nets that reach a cell pin or a port, over the window only and with clocks
+counted like any net. Changes within one time step count once. ``run.py``
+writes the counts as a per-pin activity file (density per second and duty)
+that ``power_by_mode.tcl`` reads in the mode that was simulated, without
+scaling.
 
-The in-service figures were not measured in this run:
+What was run::
 
-* Verilator 5.046 stops with an internal error in V3Localize when this
-  netlist is traced, in SAIF and VCD alike. It builds with ``-fno-gate
-  -fno-dfg`` (13 min), but then runs at 54 ns of simulated time a second, so
-  the 320 us window would take about 100 minutes a mode. Both runs were
-  stopped.
-* A short run (one symbol in a 20 us window, mode A) gave a SAIF of 32 MB,
-  and its failing checks showed the bench's own checks at work (``FRAMES
-  reads 0 where 2 frames were sent``, no decoder beat where 7,039 are due).
-  OpenSTA's ``read_saif`` then stopped on the first net whose name holds a
-  generate index (``u_store/g_slot[5].u_bank1/net4965``), so the number of
-  annotated pins is not known yet.
-* ``run.py`` already cuts the SAIF back to the window, because Verilator
-  counts transitions and time high from ``$dumpvars`` on but adds the time
-  before it to every T0 and to DURATION.
+    python3 tests/power/run.py --netlist /var/cache/cwr-clean13/flow/6_final.v \
+        --work build/scratch/sim --threads 2 --modes mode_a
+    build/scratch/sim/obj/inservice +clk_sel=1 +case_dir=tests/cases/inservice/ \
+        +activity=build/scratch/sim/mode_b_counts.txt
 
-The next steps are to escape such names in the SAIF (or drop the netlist
-scope's nets, which the reader does not use) and to make the simulation
-faster, for example with zero-delay models of the kit's sequential cells in
-place of its UDPs.
+Mode B was started by hand on the same binary, next to the mode A run, and
+its counts were converted with ``activity_file`` from ``run.py``. The mode A
+activity file was also written that way (both kept as
+``build/power/inservice/mode_{a,b}_activity.tcl``), because ``run.py`` stops at the
+failed bench check below. Both runs were made before the counter ignored
+Verilator's start-up pass of its window block, so each log holds a false
+``ACTIVITY FAIL`` line at time 0. The breakdowns are
+``scripts/power_breakdown.tcl`` with ``WORKLOAD=inservice`` and the same
+database and parasitics as above, as ``make power-inservice`` runs them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - run
+     - mode A
+     - mode B
+   * - Verilator build, two threads (no tracing)
+     - 363 s
+     - same binary
+   * - simulation, 330 us in all
+     - 1,971 s, 168 ns/s
+     - 1,958 s, 169 ns/s
+   * - pins and ports in the activity file
+     - 221,180
+     - 221,180
+   * - pins annotated by the timer
+     - 215,235 of 220,657 (97.54%)
+     - 215,235 of 220,657 (97.54%)
+   * - breakdown (openroad, one thread)
+     - 86 s
+     - 86 s
+
+The counter adds little. A profile of the mode A run puts 21% of the time in
+the block that builds the counter's 64,256-bit input, and the rest in the
+evaluation of the kit's cell models. The same bench on the RTL (with the same
+kit models for the clock mux cells) runs at 303 us/s, and the sign-off's own
+netlist simulation reaches about 3 us/s with its own cell models, so the kit
+models are the next thing to replace.
+
+Bench result
+~~~~~~~~~~~~
+
+Both runs send every symbol and give all 7,039 decoder beats (456
+descriptors), but 427 descriptor beats differ from the model in both modes,
+from descriptor 223 of the first frame on. The cell beats match. The
+netlist sets ``end`` with ``end_bits`` 1 and a larger ``owed`` where the
+model has none, for example::
+
+    150833.551 ns: ERROR decoder beat 223 is 000000000000000200f1240190300d0e
+                   where the model gives 000000000000000200e8200010300d0e
+
+The RTL of this branch passes the same bench in both modes (0 mismatches),
+and the sign-off run passes its own bench on this netlist. The fields come
+from the context engine, whose register file is written and read on the
+core clock, so we take it to be a zero-delay race between the macro's clock
+branch and the flops around it, not a fault of the layout. It is not
+located yet. The traffic is the same as in a passing run (same beats, same
+symbols), so the activity stands as an estimate, but the runs are marked as
+failed.
+
+Figures
+~~~~~~~
+
+Design totals at TT (mW), with the sign-off workload from the table above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - mW at TT
+     - sign-off, mode A
+     - in service, mode A
+     - sign-off, mode B
+     - in service, mode B
+   * - macros (estimate)
+     - 83.863
+     - 84.121
+     - 58.733
+     - 58.925
+   * - clock tree
+     - 8.856
+     - 8.887
+     - 5.971
+     - 5.996
+   * - flop clock pins
+     - 12.027
+     - 12.204
+     - 8.052
+     - 8.172
+   * - data
+     - 3.608
+     - 0.225
+     - 2.405
+     - 0.224
+   * - leakage of the cells
+     - 0.176
+     - 0.176
+     - 0.176
+     - 0.175
+   * - total from Liberty (estimate)
+     - 108.525
+     - 105.590
+     - 75.335
+     - 73.469
+
+In service only the data power falls, from 3.6 to 0.2 mW. Everything that
+the clocks drive stays: macros, tree and flop clock pins take 105.2 of the
+105.6 mW in mode A. These three agree with the sign-off workload's figures
+within 0.3 to 1.5%.
+
+Per unit (mW, in service):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 12 12 12 12
+
+   * - unit
+     - flop clock, A
+     - data, A
+     - macros, A
+     - total, A
+     - total, B
+     - sign-off total, A
+   * - ``u_store``
+     - 3.130
+     - 0.043
+     - 56.787
+     - 59.990
+     - 40.805
+     - 60.460
+   * - ``u_fifo``
+     - 0.103
+     - 0.005
+     - 11.690
+     - 11.800
+     - 9.765
+     - 11.840
+   * - ``u_lookup``
+     - 1.522
+     - 0.002
+     - 9.464
+     - 11.009
+     - 7.478
+     - 11.007
+   * - clock buffers (tree 8.859)
+     -
+     -
+     -
+     - 8.875
+     - 5.986
+     - 8.844
+   * - ``u_context``
+     - 2.233
+     - 0.003
+     - 6.181
+     - 8.426
+     - 5.667
+     - 8.419
+   * - ``u_xbar``
+     - 1.868
+     - 0.116
+     -
+     - 2.040
+     - 1.417
+     - 3.633
+   * - ``u_drain``
+     - 1.458
+     - 0.017
+     -
+     - 1.491
+     - 1.005
+     - 1.683
+   * - ``u_ingest``
+     - 1.250
+     - 0.027
+     -
+     - 1.287
+     - 0.870
+     - 1.760
+   * - ``u_regs``
+     - 0.635
+     - 0.000
+     -
+     - 0.645
+     - 0.452
+     - 0.639
+
+Per macro (mW, in service, internal plus 0.129 leakage):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - macros
+     - mode A
+     - mode B
+   * - 18 store banks, 2 map pages, profile table, each
+     - 3.155
+     - 2.147
+   * - context register file
+     - 6.181
+     - 4.165
+   * - two FIFO register files, each
+     - 5.845
+     - 4.837
+
+Unannotated pins
+~~~~~~~~~~~~~~~~
+
+The check needs 95% of the pins to carry the simulated activity, and it
+stops the run below that (seen on a file cut to half its lines: ``only
+108663 of 220657 pins are annotated, under the 95% needed``). The 5,422 pins
+left are the same kinds on both workloads:
+
+* 5,370 ``unknown`` pins: the 2,624 data outputs of the macros (``rd_out``
+  of the 21 fakeram macros, ``rdata_out`` of the three register files) and
+  2,746 pins behind them (2,358 ``AO21x1`` and 68 other gate inputs in the
+  read crossbar, both pins of 128 ``BUFx2`` and 64 scan flop ``D`` pins).
+  The file gives these pins an activity, yet the timer reports them as
+  unknown. As far as we can tell it does not take a user activity on a macro
+  output, whose Liberty pin has no function, and the cells behind inherit
+  that. Their switching power is missing from the data figures, a small
+  share next to the macros' clock energy.
+* 42 ``propagated`` pins: the outputs of the 42 ``clkload`` cells, which
+  the clock tree stage adds as loads with an open output.
+* 10 ``clock`` pins of the three clock muxes, where the timer uses the clock
+  definition.
+
+Mode B scaling of the sign-off workload
+---------------------------------------
+
+The sign-off workload in mode B keeps the rate of every pin on a clock
+network other than the core clock's and scales the rest by 0.889 / 1.333.
+``u_regs`` holds 434 flops on ``reg_clk`` and 411 flops on the core clock
+(the register copies in the core domain). Only the core clock's flops
+scale, so ``u_regs`` drops from 0.623 to 0.433 mW of flop clock power, and
+the split gives about 1.2 fJ per cycle for a flop of either kind. The
+simulation in mode B agrees (0.635 to 0.441 mW). The scaling of data pins
+on the ``reg_clk`` and ``dec_clk`` side is also right for the same
+workload run more slowly, because the same accesses and decoder beats are
+spread over 1.5 times the time.
+
+Open
+----
+
+* The 427 descriptor mismatches of the netlist simulation (both modes).
+* The speed of the netlist simulation (168 ns/s), which needs functional
+  models of the kit's cells in place of its UDPs.
+* ``run.py`` was not run end to end through ``make power-inservice`` on
+  this layout, because the bench check fails.
