@@ -193,14 +193,44 @@ proc split_by_location {flops parts} {
                  [split_by_location [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
 }
 
+# A part wider than 30 um (half the perimeter of its box) is halved again, since a gate with 18
+# flops spread over 90 um of wire gave 98 ps of slew and was the latest sink of its tree. A part
+# is not cut below a set size unless it is twice as wide, since a lone flop on a leaf of its own
+# was the earliest sink, and a gate with 9 flops over 70 um the latest.
+proc span {insts} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc compact_parts {flops parts limit smallest} {
+  set result {}
+  foreach part [split_by_location $flops $parts] {
+    set wide [span $part]
+    if {[llength $part] >= 2 * $smallest && $wide > $limit || [llength $part] >= 2 && $wide > 2 * $limit} {
+      set result [concat $result [compact_parts $part 2 $limit $smallest]]
+    } else {
+      lappend result $part
+    }
+  }
+  return $result
+}
+
 set group_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set leaves_touched [dict create]
+set gates_on_parent [dict create]
 set gate_count 0
 foreach entry $group_gates {
   lassign $entry gate flops
   set parts [expr {max(1, int(round([llength $flops] / 16.0)))}]
   set index 0
-  foreach part [split_by_location $flops $parts] {
+  foreach part [compact_parts $flops $parts [expr {30 * $dbu}] 6] {
     set votes [dict create]
     set sum_x 0
     set sum_y 0
@@ -230,22 +260,153 @@ foreach entry $group_gates {
       [$flop findITerm CLK] disconnect
       [$flop findITerm CLK] connect $net
     }
-    [$part_gate findITerm CLK] connect $parent
+    dict lappend gates_on_parent [$parent getName] $part_gate
     $part_gate setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
     $part_gate setPlacementStatus PLACED
     incr index
     incr gate_count
   }
 }
-set removed 0
+# LEAVES AGAIN
+# The leaves keep only their ungated flops, so most are lightly loaded and faster than a gate.
+# Under each parent whose leaves lost flops, the ungated flops are cut by location into parts
+# of up to 28, each no wider than 50 um as the tree builder's clusters, and the parent's leaf
+# buffers are reused, one a part at its centre, so that a leaf is loaded as the tree builder
+# made it. A part without a leaf left gets a new one. Leaf buffers left over, and the dummy loads that
+# the tree builder hung on these leaves to balance them as they were, are removed.
+set leaves_removed 0
+set leaves_added 0
+set dummies_removed 0
+set parents_touched [dict create]
 dict for {name leaf} $leaves_touched {
-  set net [[$leaf findITerm Y] getNet]
-  if {[llength [$net getITerms]] > 1} continue
-  odb::dbInst_destroy $leaf
-  odb::dbNet_destroy $net
-  incr removed
+  dict set parents_touched [[parent_of $leaf] getName] 1
 }
-puts "[llength $macro_gates] macro gates, $gate_count register gates from [llength $group_gates] groups, $removed leaf buffers left without sinks removed"
+dict for {parent_name unused} $parents_touched {
+  set parent [$block findNet $parent_name]
+  set leaves {}
+  set flops {}
+  foreach iterm [$parent getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match clkbuf_leaf* [$inst getName]]} continue
+    lappend leaves $inst
+    foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$sink isInputSignal]} continue
+      if {[is_flop [$sink getInst]]} {
+        lappend flops [$sink getInst]
+      } else {
+        odb::dbInst_destroy [$sink getInst]
+        incr dummies_removed
+      }
+    }
+  }
+  set index 0
+  if {[llength $flops] > 0} {
+    foreach part [compact_parts $flops [expr {([llength $flops] + 27) / 28}] [expr {50 * $dbu}] 12] {
+      if {$index < [llength $leaves]} {
+        set leaf [lindex $leaves $index]
+      } else {
+        set leaf [odb::dbInst_create $block $leaf_master "clkbuf_leaf_extra_$leaves_added"]
+        set net [odb::dbNet_create $block "clknet_leaf_extra_$leaves_added"]
+        $net setSigType CLOCK
+        [$leaf findITerm A] connect $parent
+        [$leaf findITerm Y] connect $net
+        $leaf setPlacementStatus PLACED
+        lappend leaves $leaf
+        incr leaves_added
+      }
+      set net [[$leaf findITerm Y] getNet]
+      set sum_x 0
+      set sum_y 0
+      foreach flop $part {
+        [$flop findITerm CLK] disconnect
+        [$flop findITerm CLK] connect $net
+        lassign [$flop getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $leaf setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+      incr index
+    }
+  }
+  foreach leaf [lrange $leaves $index end] {
+    set net [[$leaf findITerm Y] getNet]
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+    incr leaves_removed
+  }
+}
+puts "[llength $macro_gates] macro gates, $gate_count register gates from [llength $group_gates] groups, $leaves_added leaf buffers added, $leaves_removed leaf buffers and $dummies_removed dummy loads removed"
+
+# GATE PARENTS
+# The gates add leaf-level drivers, and hung on the leaves' parents they loaded them to 100 fF
+# and delayed the leaves there by up to 200 ps. Each parent with gates therefore gets more
+# buffers of its own level. Its leaves and gates, and any macro gate on it, are cut by location
+# into parts of up to 12 and no wider than 60 um, each driven by a BUFx12f from the net ahead of
+# the parent's buffer (the first part by that buffer itself). The buffers stand where the tree
+# builder put the parent's buffer, so the net ahead keeps its short wires. Moved to their parts'
+# centres, they drew that net out to 160 um and spread the arrivals at the parents by 59 ps.
+# A part more than 25 um away has its buffer halfway to its centre, since parts 80 to 128 um
+# from the buffer were the tree's latest sinks, 100 ps after those beside it.
+foreach entry $macro_gates {
+  set gate [lindex $entry 0]
+  set parent [[$gate findITerm CLK] getNet]
+  [$gate findITerm CLK] disconnect
+  dict lappend gates_on_parent [$parent getName] $gate
+}
+set parent_buffer_count 0
+set moved 0
+set far [expr {25 * $dbu}]
+dict for {parent_name gates} $gates_on_parent {
+  set parent [$block findNet $parent_name]
+  set parent_buffer [[$parent getFirstOutput] getInst]
+  set ahead [[$parent_buffer findITerm A] getNet]
+  lassign [$parent_buffer getLocation] parent_x parent_y
+  set loads $gates
+  set inputs [dict create]
+  foreach gate $gates {
+    dict set inputs [$gate getName] CLK
+  }
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+      dict set inputs [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+      $iterm disconnect
+    }
+  }
+  set index 0
+  foreach part [compact_parts $loads [expr {([llength $loads] + 11) / 12}] [expr {60 * $dbu}] 3] {
+    if {$index == 0} {
+      set buffer $parent_buffer
+      set net $parent
+    } else {
+      set buffer [odb::dbInst_create $block $leaf_master "clkbuf_split_$parent_buffer_count"]
+      set net [odb::dbNet_create $block "clknet_split_$parent_buffer_count"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $ahead
+      [$buffer findITerm Y] connect $net
+      incr parent_buffer_count
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach load $part {
+      [$load findITerm [dict get $inputs [$load getName]]] connect $net
+      lassign [$load getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $part]}]
+    set centre_y [expr {$sum_y / [llength $part]}]
+    if {abs($centre_x - $parent_x) + abs($centre_y - $parent_y) > $far} {
+      $buffer setLocation [expr {($centre_x + $parent_x) / 2}] [expr {($centre_y + $parent_y) / 2}]
+      incr moved
+    } else {
+      $buffer setLocation $parent_x $parent_y
+    }
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "$parent_buffer_count buffers added beside the [dict size $gates_on_parent] leaf parents that drive gates, $moved buffers halfway to distant parts"
 detailed_placement
 
 # CONSTRAINTS ON THE BUILT TREE
@@ -258,6 +419,86 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_tns -min
+
+# LEAF BALANCE
+# A leaf buffer or register gate of the core tree whose earliest sink is more than 74 ps ahead
+# of the tree's latest sink takes the next smaller size of its kind, as long as that keeps its
+# sinks within range and their slew under 50 ps at SS, until its earliest sink is in range.
+# The leaves beside their parents, lightly loaded after the gates took their flops, were up to
+# 10 ps too early.
+proc sink_range {driver output} {
+  set earliest 1e30
+  set latest -1e30
+  set slew 0
+  foreach iterm [[[$driver findITerm $output] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set arrival [get_property $pin arrival_max_rise]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return [list $earliest $latest $slew]
+}
+
+proc clock_root_of {inst} {
+  while {1} {
+    set master [[$inst getMaster] getName]
+    set input [expr {[string match ICG* $master] ? "CLK" : "A"}]
+    set driver [[[$inst findITerm $input] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return other
+    }
+    set inst [$driver getInst]
+    if {[$inst getName] eq "clkbuf_core_root"} {
+      return core
+    }
+    if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+      return other
+    }
+  }
+}
+
+set core_drivers {}
+set tree_latest -1e30
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match clkbuf_leaf* $name]} {
+    set output Y
+  } elseif {[string match ICGx4* $master]} {
+    set output GCLK
+  } else {
+    continue
+  }
+  if {[clock_root_of $inst] ne "core"} continue
+  lappend core_drivers [list $inst $output]
+  set tree_latest [expr {max($tree_latest, [lindex [sink_range $inst $output] 1])}]
+}
+set smaller {
+  BUFx12f_ASAP7_75t_SL {BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+  ICGx4_ASAP7_75t_SL {ICGx3_ASAP7_75t_SL ICGx2_ASAP7_75t_SL}
+}
+set bound [expr {$tree_latest - 74}]
+set resized 0
+foreach entry $core_drivers {
+  lassign $entry driver output
+  lassign [sink_range $driver $output] earliest latest
+  if {$earliest >= $bound} continue
+  foreach master [dict get $smaller [[$driver getMaster] getName]] {
+    set before [[$driver getMaster] getName]
+    replace_cell [$driver getName] $master
+    lassign [sink_range $driver $output] earliest latest slew
+    if {$latest > $tree_latest || $slew > 50} {
+      replace_cell [$driver getName] $before
+      break
+    }
+    incr resized
+    if {$earliest >= $bound} break
+  }
+}
+puts [format "leaf balance: latest sink %.1f, %d size steps on %d core leaf drivers" $tree_latest $resized [llength $core_drivers]]
+estimate_parasitics -placement
 
 # TIMING REPAIR
 # Only the slow corner is loaded here: with the fast one too, the tree builder picks a dummy

@@ -134,7 +134,8 @@ def read_instances(text):
     return instances, drivers, loads
 
 
-# The leaf probed is the flop clock pin behind the most tree stages from the mux output.
+# The leaf probed is the flop clock pin behind the most tree stages from the mux output. Traffic
+# is paused around a switch, so the clock gates are shut, and the walk does not pass them.
 def deepest_leaf(instances, loads, root_net):
     frontier = [(root_net, [])]
     seen = {root_net}
@@ -150,8 +151,6 @@ def deepest_leaf(instances, loads, root_net):
             output = None
             if REPEATER.match(cell) and pin == "A":
                 output = pins.get("Y")
-            elif cell.startswith("ICG") and pin == "CLK":
-                output = pins.get("GCLK")
             if output and output not in seen:
                 seen.add(output)
                 frontier.append((output, stages + [(name, pin)]))
