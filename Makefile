@@ -151,6 +151,19 @@ scan-flush: $(BUILD)/6_final.odb
 figures: $(BUILD)/6_final.odb
 	DB=$(BUILD_DIR)/6_final.odb LOG_DIR=build/figures python3 scripts/figures.py
 
+# Hold cells by class and by the stage, mode and corner that put them in, and the flops
+# behind clock gates, on the final layout.
+.PHONY: hold-cells gated-flops
+hold-cells: $(BUILD)/6_final.odb
+	mkdir -p build/figures
+	DB_DIR=$(BUILD_DIR) OUT=$(abspath build/figures/hold_cells.tsv) $(OPENROAD) scripts/hold_cells.tcl \
+	  2>&1 | tee build/figures/hold_cells.log
+
+gated-flops: $(BUILD)/6_final.odb
+	mkdir -p build/figures
+	DB=$(BUILD_DIR)/6_final.odb OUT=$(abspath build/figures/gated_flops.tsv) $(OPENROAD) scripts/gated_flops.tcl \
+	  2>&1 | tee build/figures/gated_flops.log
+
 # The shift view at SS and FF: clocked register pins per tree, checked endpoints and the
 # register that the port budgets count from, on the sign-off run's extraction.
 .PHONY: shift-view
@@ -287,7 +300,7 @@ signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 # and activity they read, and each runs to its end whatever the others give.
 OWN_JOBS = 4
 OWN_CHECKS = power scan-flush figures clock-switch four-state parked-clock clock-switch-layout shift-view capture \
-             floorplan-final handoff
+             floorplan-final handoff hold-cells gated-flops
 .PHONY: own-checks floorplan-final
 own-checks: $(OWN_CHECKS)
 floorplan-final: $(BUILD)/6_final.odb

@@ -205,6 +205,29 @@ way at random phase and 200 moves of ``clk_sel`` back during a switch)
 measured a stop of at most 3.55 ns, with every pulse at least 444.44 ps long,
 the legs never on together, and no cell lost or repeated.
 
+Clock gating
+~~~~~~~~~~~~
+
+From release 1.3 the block gates its own clocks, to save the power of idle
+edges. Every gate is the kit's integrated clock gate (ICG, SLVT) behind the
+wrapper ``cwr_icg``, and every gate's test enable is ``scan_en``, so all
+gates are open in shift and capture uses the functional enables. Nothing
+changes at the ports, and the gating needs no signal from the chip.
+
+* Each of the 27 macro clock pins (the 21 SRAM clocks, and the write and
+  read clocks of the three register files) has its own gate, enabled by the
+  macro's own access in that cycle.
+* In the core and on the decoder side, each register group of 8 bits or
+  more that loads under an enable is gated in place of its hold mux: 48
+  groups, 5,888 of the block's 9,280 flip-flops. A group's gate opens on
+  every condition that loads the group, the domain's reset and every clear
+  included.
+* The ``reg_clk`` logic, the synchronizers, the reset synchronizers and the
+  clock mux's own flip-flops are not gated.
+
+The gates sit at the leaf level of the clock tree, in place of leaf buffers,
+so insertion and skew keep the budgets of the other leaves.
+
 Resets
 ------
 
