@@ -85,7 +85,7 @@ def activity_file(counts, nets, pins, ports, window_ns, path):
     return len(names), window_ps
 
 
-# The kit's sequential models without their timing checks, as the scan flush simulation uses them.
+# The netlist reader of the scan flush simulation.
 def scan_flush_module():
     spec = importlib.util.spec_from_file_location("scan_flush", os.path.join(ROOT, "tests", "scan_flush", "run.py"))
     module = importlib.util.module_from_spec(spec)
@@ -117,12 +117,21 @@ def module_names(paths):
     return names
 
 
-# Physical-only cells are dropped and every threshold flavour is simulated as the kit's RVT model.
-def simulation_netlist(source, target, known):
+def cell_models_module():
+    spec = importlib.util.spec_from_file_location("cell_models", os.path.join(HERE, "cell_models.py"))
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+# Physical-only cells are dropped, every threshold flavour is simulated as the RVT cell, and
+# the macros are simulated through their delayed wrappers.
+def simulation_netlist(source, target, known, macros):
     with open(source) as text:
         netlist = text.read()
     netlist, dropped = PHYSICAL_ONLY.subn("", netlist)
     netlist = VT_SUFFIX.sub(r"\1_ASAP7_75t_R", netlist)
+    netlist = re.sub(r"^(\s*)(%s)(\s)" % "|".join(macros), r"\1\2_delayed\3", netlist, flags=re.M)
     cells = {}
     for name in CELL.findall(netlist):
         if name not in KEYWORDS:
@@ -142,6 +151,8 @@ def main():
     parser.add_argument("--case", default=os.path.join("tests", "cases", "inservice"))
     parser.add_argument("--modes", nargs="+", default=sorted(MODES), choices=sorted(MODES))
     parser.add_argument("--threads", type=int, default=3, help="jobs for the C++ build and parallel runs")
+    parser.add_argument("--clock-to-output", type=int, default=1,
+                        help="ps from a clock edge to the outputs of registers, latches and macros (0 reports races)")
     arguments = parser.parse_args()
     start = time.time()
     work = os.path.join(ROOT, arguments.work)
@@ -156,9 +167,19 @@ def main():
 
         # MODELS AND NETLIST
         flush = scan_flush_module()
-        models = flush.model_files(work)
+        cells = cell_models_module()
+        with open(netlist_path) as text:
+            used = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", text.read(), re.M))
+        cell_file = os.path.join(work, "cells.v")
+        try:
+            modelled, macros = cells.write_models(used, cell_file, arguments.clock_to_output)
+        except cells.ModelError as error:
+            raise CheckError(str(error))
+        models = [cell_file, *macros.values()]
+        print("%d cell models from Liberty and %d macro wrappers, %d ps from clock to output" % (
+            len(modelled), len(macros), arguments.clock_to_output))
         simulated = os.path.join(work, "netlist.v")
-        dropped, instances = simulation_netlist(netlist_path, simulated, module_names(models))
+        dropped, instances = simulation_netlist(netlist_path, simulated, module_names(models), macros)
         print("netlist %s: %d instances simulated, %d physical-only cells dropped" % (
             netlist_path, instances, dropped))
         with open(simulated) as text:
@@ -213,7 +234,7 @@ def main():
                     lines = text.read().splitlines()
                 for line in lines:
                     if line.startswith(("decoder beats", "case ", "INSERVICE", "ACTIVITY", "- Verilator: $finish")) \
-                            or "ERROR" in line or "window" in line or "activity of" in line:
+                            or "ERROR" in line or " RACE " in line or "window" in line or "activity of" in line:
                         print("%s: %s" % (mode, line))
                 verdict = [line for line in lines if line.startswith("INSERVICE")]
                 if any(line.startswith("ACTIVITY FAIL") for line in lines):
