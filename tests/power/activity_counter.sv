@@ -5,33 +5,36 @@ package activity_window;
   bit open;
 endpackage
 
+import "DPI-C" function void activity_sample(input int index, input longint value, input longint now);
+import "DPI-C" function void activity_open(input longint now);
+import "DPI-C" function int activity_close(input longint now, input string path);
+
+// SAMPLING
+// One instance per 64 nets, so that a change rebuilds only its own word. Every word is sampled
+// once at 1 ps, before any clock edge, because a net that holds its value from time 0 never
+// triggers the block.
+module cwr_activity_word #(
+  parameter int INDEX = 0
+) (
+  input wire [63:0] nets
+);
+  initial #1 activity_sample(INDEX, nets, $time);
+
+  always @(nets)
+    activity_sample(INDEX, nets, $time);
+endmodule
+
+// WINDOW
+// The window block also runs once at time 0 in Verilator, which the state below ignores.
 module cwr_activity #(
   parameter int WORDS = 1
-) (
-  input wire [64*WORDS-1:0] nets
-);
-  import "DPI-C" function void activity_sample(input int index, input longint value, input longint now);
-  import "DPI-C" function void activity_open(input longint now);
-  import "DPI-C" function int activity_close(input longint now, input string path);
-
+) ();
   string path = "activity_counts.txt";
   initial void'($value$plusargs("activity=%s", path));
 
-  // SAMPLING
-  for (genvar k = 0; k < WORDS; k++) begin : g_word
-    always @(nets[64*k +: 64])
-      activity_sample(k, nets[64*k +: 64], $time);
-  end
-
-  // WINDOW
-  // Every word is sampled at both ends, because a net that has held its value since time 0
-  // has never triggered its block. Verilator runs the block once at time 0 as well, which
-  // the state below ignores.
   bit counting = 1'b0;
   always @(activity_window::open) begin
     if (activity_window::open != counting) begin
-      for (int k = 0; k < WORDS; k++)
-        activity_sample(k, nets[64*k +: 64], $time);
       counting = activity_window::open;
       if (counting)
         activity_open($time);

@@ -51,9 +51,10 @@ def counter_bind(nets, path):
     references = [net + " " if net.startswith("\\") else net for net in order]
     references += ["1'b0"] * (64 * words - len(references))
     with open(path, "w") as out:
-        out.write("bind cwr cwr_activity #(.WORDS(%d)) activity (.nets({\n" % words)
-        out.write(",\n".join(reversed(references)))
-        out.write("\n}));\n")
+        out.write("bind cwr cwr_activity #(.WORDS(%d)) activity ();\n" % words)
+        for word in range(words):
+            out.write("bind cwr cwr_activity_word #(.INDEX(%d)) activity_word_%d (.nets({%s}));\n" % (
+                word, word, ", ".join(reversed(references[64 * word:64 * word + 64]))))
     return words
 
 
