@@ -121,9 +121,23 @@ def cell_model(name, cell, delay):
     kind, (state, inverse), attributes = cell["state"]
     lines.append("  reg %s = 1'b0;" % state)
     lines.append("  wire %s = ~%s;" % (inverse, state))
+    clock = attributes.get("clocked_on", "").strip()
+    edge = "negedge %s" % clock[1:] if clock.startswith("!") else "posedge %s" % clock
+    if kind == "ff" and delay and edge.startswith("posedge") and "clear" not in attributes \
+            and "preset" not in attributes:
+        lines.append("  reg %s_sampled = 1'b0;" % state)
+        lines.append("  longint sampled_at = -1;")
+        lines.append("  always @(%s) begin" % edge)
+        lines.append("    %s_sampled <= %s;" % (state, expression(attributes["next_state"])))
+        lines.append("    sampled_at = $time;")
+        lines.append("  end")
+        lines.append("  always @(cell_clock::tick)")
+        lines.append("    if (sampled_at != $time)")
+        lines.append("      %s = %s_sampled;" % (state, state))
+        lines += ["  assign %s = %s;" % (pin, expression(function)) for pin, function in outputs]
+        lines.append("endmodule")
+        return lines
     if kind == "ff":
-        clock = attributes["clocked_on"].strip()
-        edge = "negedge %s" % clock[1:] if clock.startswith("!") else "posedge %s" % clock
         events = [edge]
         branches = []
         for level in ("clear", "preset"):
@@ -191,6 +205,31 @@ def macro_wrapper(path, delay):
     return name, lines
 
 
+# CLOCK-TO-OUTPUT
+# A register without an asynchronous input samples its data on its clock edge and shows it on
+# the next tick, which every rising edge of a clock port raises DELAY ps later. One shared
+# trigger costs far less than a timed process per register, and the rest keep their own delay.
+# A register skips a tick that falls in the time step of its own edge, which happens when
+# another clock rose DELAY ps earlier, so that its output never moves with its clock.
+COMMIT = """package cell_clock;
+  bit [31:0] tick;
+endpackage
+
+module cell_commit #(
+  parameter int WIDTH = 1
+) (
+  input wire [WIDTH-1:0] clocks
+);
+  for (genvar k = 0; k < WIDTH; k++) begin : g_clock
+    always @(posedge clocks[k]) begin
+      #%d;
+      cell_clock::tick[k] = ~cell_clock::tick[k];
+    end
+  end
+endmodule
+"""
+
+
 RACES = """package cell_races;
   int reported = 0;
   function automatic void check(input bit late, input string where);
@@ -206,7 +245,7 @@ endpackage
 """
 
 
-def write_models(cells_used, path, delay):
+def write_models(cells_used, path, delay, top=None, clocks=()):
     base = {}
     for cell in cells_used:
         match = re.match(r"(\w+)_ASAP7_75t_(?:R|L|SL)\Z", cell)
@@ -216,6 +255,13 @@ def write_models(cells_used, path, delay):
     lines = ["`timescale 1ps / 1ps", ""]
     if delay == 0:
         lines.append(RACES)
+    elif top is None or not clocks or len(clocks) > 32:
+        raise ModelError("the registers' clock-to-output needs the top module and its clock ports")
+    else:
+        lines.append(COMMIT % delay)
+        lines.append("bind %s cell_commit #(.WIDTH(%d)) cell_commit (.clocks({%s}));" % (
+            top, len(clocks), ", ".join(clocks)))
+        lines.append("")
     for name in sorted(cells):
         lines += cell_model(name, cells[name], delay)
         lines.append("")

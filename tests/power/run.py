@@ -13,6 +13,7 @@ MODES = {"mode_a": 0, "mode_b": 1}
 PHYSICAL_ONLY = re.compile(r"^\s*(?:FILLER\w*|FILLERxp5\w*|TAPCELL\w*|DECAP\w*)\s+\S+\s*\(\s*\)\s*;\s*\n", re.M)
 VT_SUFFIX = re.compile(r"\b(\w+)_ASAP7_75t_(?:L|SL)\b")
 CELL = re.compile(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+\s|[A-Za-z_]\w*)\s*\(", re.M)
+CLOCK_PORT = re.compile(r"(?:\w+_)?clk(?:_[a-z])?\Z")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
 
 
@@ -172,8 +173,13 @@ def main():
         with open(netlist_path) as text:
             used = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", text.read(), re.M))
         cell_file = os.path.join(work, "cells.v")
+        with open(netlist_path) as text:
+            ports = re.search(r"^\s*module\s+cwr\s*\(([^;]*)\);", text.read(), re.M)
+        if ports is None:
+            raise CheckError("no module cwr in %s" % netlist_path)
+        clocks = sorted(port.strip() for port in ports.group(1).split(",") if CLOCK_PORT.match(port.strip()))
         try:
-            modelled, macros = cells.write_models(used, cell_file, arguments.clock_to_output)
+            modelled, macros = cells.write_models(used, cell_file, arguments.clock_to_output, "cwr", clocks)
         except cells.ModelError as error:
             raise CheckError(str(error))
         models = [cell_file, *macros.values()]
