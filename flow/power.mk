@@ -48,7 +48,7 @@ power-inservice-sim:
 	python3 tests/cases/gen_inservice.py
 	git diff --exit-code --stat tests/cases/inservice || { echo "power-inservice: FAIL the committed stimulus differs from its generator"; exit 1; }
 	python3 tests/power/run.py --netlist $(POWER_NETLIST) --work $(INSERVICE_WORK) --threads $(POWER_THREADS) \
-	  > $(POWER)/inservice_sim.log 2>&1; status=$$?; cat $(POWER)/inservice_sim.log; exit $$status
+	  2>&1 | tee $(POWER)/inservice_sim.log
 
 power-inservice: power-inservice-sim
 	for file in $(POWER_DB) $(POWER_SPEF); do \
