@@ -227,32 +227,36 @@ The in-service stimulus (``tests/cases/inservice``, written by
 beats, one symbol every 20 us, with the next page loaded ahead and
 ``dec_ready`` high. The measured window is 320 us. It opens with the first
 symbol and closes 15 us (mode B) to 16 us (mode A) after the last decoder
-beat of the second frame. ``tests/power/run.py`` simulates the 1.2 final
-netlist with Verilator 5.046 without delays (zero-delay, the kit's RVT cell
-models for every flavour, ``tb/macros`` for the SRAMs). A counter bound into
-the netlist's module counts the transitions and the time high of all 64,232
-nets that reach a cell pin or a port, over the window only and with clocks
-counted like any net. Changes within one time step count once. ``run.py``
-writes the counts as a per-pin activity file (density per second and duty)
-that ``power_by_mode.tcl`` reads in the mode that was simulated, without
+beat of the second frame.
+
+``tests/power/run.py`` simulates the 1.2 final netlist with Verilator 5.046.
+The cells are functional models that ``tests/power/cell_models.py`` writes
+into the work folder from the kit's RVT TT Liberty functions, one for every
+cell that the netlist uses, with every threshold flavour simulated as RVT.
+The SRAMs are the ``tb/macros`` models, unchanged, behind a generated
+wrapper. The combinational cells have zero delay. Registers, latches and
+the macros' read data change 1 ps after their clock edge, so that the edge
+reaches every clock pin through the zero-delay tree before any data moves.
+A counter bound into the netlist's module, one instance per 64 nets, counts
+the transitions and the time high of all 64,232 nets that reach a cell pin
+or a port, over the window only and with clocks counted like any net.
+Changes within one time step count once. ``run.py`` writes the counts as a
+per-pin activity file (density per second and duty) that
+``power_by_mode.tcl`` reads in the mode that was simulated, without
 scaling.
 
 What was run::
 
-    python3 tests/power/run.py --netlist /var/cache/cwr-clean13/flow/6_final.v \
-        --work build/scratch/sim --threads 2 --modes mode_a
-    build/scratch/sim/obj/inservice +clk_sel=1 +case_dir=tests/cases/inservice/ \
-        +activity=build/scratch/sim/mode_b_counts.txt
+    make power-inservice POWER_FLOW=/var/cache/cwr-clean13/flow \
+         POWER_SIGNOFF=/var/cache/cwr-clean13/signoff/cwr POWER_THREADS=3
 
-Mode B was started by hand on the same binary, next to the mode A run, and
-its counts were converted with ``activity_file`` from ``run.py``. The mode A
-activity file was also written that way (both kept as
-``build/power/inservice/mode_{a,b}_activity.tcl``), because ``run.py`` stops at the
-failed bench check below. Both runs were made before the counter ignored
-Verilator's start-up pass of its window block, so each log holds a false
-``ACTIVITY FAIL`` line at time 0. The breakdowns are
-``scripts/power_breakdown.tcl`` with ``WORKLOAD=inservice`` and the same
-database and parasitics as above, as ``make power-inservice`` runs them.
+It regenerates the stimulus and checks it against the committed files,
+runs ``run.py`` on ``6_final.v`` with both modes side by side, and then the
+two breakdowns with ``scripts/power_breakdown.tcl`` (``WORKLOAD=inservice``,
+the same database and parasitics as above). The target stops when the
+bench fails in either mode. Both modes gave ``INSERVICE PASS``, and neither
+log holds an ``ACTIVITY FAIL`` line, since the counter ignores the start-up
+pass of its window block.
 
 .. list-table::
    :header-rows: 1
@@ -261,53 +265,125 @@ database and parasitics as above, as ``make power-inservice`` runs them.
    * - run
      - mode A
      - mode B
-   * - Verilator build, two threads (no tracing)
-     - 363 s
+   * - Verilator build, three threads
+     - 139 s
      - same binary
    * - simulation, 330 us in all
-     - 1,971 s, 168 ns/s
-     - 1,958 s, 169 ns/s
+     - 277 s, 1.20 us/s
+     - 278 s, 1.22 us/s
    * - pins and ports in the activity file
      - 221,180
      - 221,180
    * - pins annotated by the timer
      - 215,235 of 220,657 (97.54%)
      - 215,235 of 220,657 (97.54%)
-   * - breakdown (openroad, one thread)
-     - 86 s
-     - 86 s
-
-The counter adds little. A profile of the mode A run puts 21% of the time in
-the block that builds the counter's 64,256-bit input, and the rest in the
-evaluation of the kit's cell models. The same bench on the RTL (with the same
-kit models for the clock mux cells) runs at 303 us/s, and the sign-off's own
-netlist simulation reaches about 3 us/s with its own cell models, so the kit
-models are the next thing to replace.
+   * - breakdown (openroad, three threads)
+     - 78 s
+     - 82 s
+   * - ``make power-inservice`` in all
+     - 584 s
+     -
 
 Bench result
 ~~~~~~~~~~~~
 
-Both runs send every symbol and give all 7,039 decoder beats (456
-descriptors), but 427 descriptor beats differ from the model in both modes,
-from descriptor 223 of the first frame on. The cell beats match. The
-netlist sets ``end`` with ``end_bits`` 1 and a larger ``owed`` where the
-model has none, for example::
+With the kit's own cell models (``asap7sc7p5t_*_RVT`` Verilog, the
+sequential ones without their timing checks) the zero-delay netlist gave
+all 7,039 decoder beats, but 427 descriptor beats differed from the model
+in both modes, from descriptor 223 of the first frame on, in the ``end``,
+``end_bits`` and ``owed`` fields::
 
     150833.551 ns: ERROR decoder beat 223 is 000000000000000200f1240190300d0e
                    where the model gives 000000000000000200e8200010300d0e
 
-The RTL of this branch passes the same bench in both modes (0 mismatches),
-and the sign-off run passes its own bench on this netlist. The fields come
-from the context engine, whose register file is written and read on the
-core clock, so we take it to be a zero-delay race between the macro's clock
-branch and the flops around it, not a fault of the layout. It is not
-located yet. The traffic is the same as in a passing run (same beats, same
-symbols), so the activity stands as an estimate, but the runs are marked as
-failed.
+The RTL passes the same bench in both modes, and the sign-off run passes
+its own bench on this netlist. The difference lies in the kit's register
+models under Verilator. A kit register (``SDFHx1`` and the rest) keeps its
+state in a sequential UDP (``altos_dff``), which Verilator 5.046 turns into
+a blocking assignment that runs in the active region as soon as the
+clock's trigger fires. The generated code for one bit
+of ``u_context/bits_counts`` reads, with the names shortened::
+
+    Vinservice_tb___024root___act_sequent__TOP__2566:
+        if (core_clk & ~(...bits_counts__05b7__05d__024_DFF_P___DOT__int_fwire_d)) {
+            ...bits_counts__05b7__05d__024_DFF_P___DOT__int_fwire_IQN = 0U;
+
+The ``tb/macros`` models and the bench use non-blocking assignments
+(Verilator's ``__Vdly`` copies of ``mem`` and ``rdata_out``). On one clock
+edge the kit registers therefore change before the macros and any register
+evaluated in a later pass of the same time step sample their inputs, and
+which of them sees the new value depends on Verilator's order of
+evaluation, not on the netlist. The first failing register or macro access
+was not located. A probe bound into the kit's register and macro modules,
+which reports a sample of data changed earlier in the same time step, was
+built on one thread and did not finish compiling in the time available.
+
+The fix is in the simulation only. ``cell_models.py`` replaces the kit's
+models by functional models from the Liberty ``function``, ``ff`` and
+``latch`` groups, in which a register is an edge-triggered block with a
+non-blocking update, and adds a 1 ps clock-to-output to every sequential
+cell and macro. The netlist then simulates as zero-delay combinational
+logic with a 1 ps clock-to-output on sequential cells and macros:
+
+* a register without asynchronous set or reset (``SDFHx1``, ``SDFHx2``)
+  samples on its clock edge and shows the sample 1 ps later, on a tick that
+  every rising edge of a clock port raises (``cell_commit``, bound into
+  ``cwr``). It skips a tick that falls in the time step of its own edge,
+  which happens when another clock rose 1 ps earlier;
+* the two latches (``DLLx1``), the ten set/reset registers
+  (``DFFASRHQNx1``) and the read data of the 24 macros go through ``assign #1`` (``timescale
+  1ps/1ps``).
+
+A clock edge then settles through the whole tree at its own time step, and
+every register and macro samples the values from before the edge. No clock
+in this design is made by a register, so the delay never moves a clock
+edge. ``run.py --clock-to-output 0`` builds the same models without the
+delay and reports every register or macro that samples data which changed
+earlier in its own time step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - setup
+     - mode A
+     - mode B
+     - speed
+   * - kit models, zero delay (the run before)
+     - 427 beats differ
+     - 427 beats differ
+     - 168 ns/s
+   * - Liberty models, zero delay (``--clock-to-output 0``)
+     - pass, no race reported
+     - not run
+     - 487 ns/s
+   * - Liberty models, ``assign #1`` on every register
+     - stopped after 208 us
+     - stopped after 231 us
+     - 124 ns/s
+   * - Liberty models, 1 ps tick (``run.py``, mode A alone)
+     - pass
+     - not run
+     - 1,171 ns/s
+   * - Liberty models, 1 ps tick (``make power-inservice``)
+     - pass
+     - pass
+     - 1,195 and 1,224 ns/s
+
+The bench check was seen to fail on the previous setup, with the 427
+mismatches above. The zero-delay Liberty models pass as well, because their
+registers update only in the non-blocking region, but their result would
+still rest on the simulator's order of evaluation, so the 1 ps delay stays.
+A timed ``assign #1`` on each of the 9,276 registers made the run slower
+than with the kit's models, because every register then has a trigger of
+its own. The shared tick costs one trigger. Its toggle counts equal those of
+the zero-delay Liberty models on all 64,232 nets in mode A, and the time
+high differs by at most 30 ps per net over the 320 us window.
 
 Figures
 ~~~~~~~
 
+The figures come from the passing ``make power-inservice`` run above.
 Design totals at TT (mW), with the sign-off workload from the table above:
 
 .. list-table::
@@ -331,7 +407,7 @@ Design totals at TT (mW), with the sign-off workload from the table above:
      - 5.996
    * - flop clock pins
      - 12.027
-     - 12.204
+     - 12.205
      - 8.052
      - 8.172
    * - data
@@ -341,14 +417,14 @@ Design totals at TT (mW), with the sign-off workload from the table above:
      - 0.224
    * - leakage of the cells
      - 0.176
-     - 0.176
+     - 0.175
      - 0.176
      - 0.175
    * - total from Liberty (estimate)
      - 108.525
-     - 105.590
+     - 105.591
      - 75.335
-     - 73.469
+     - 73.470
 
 In service only the data power falls, from 3.6 to 0.2 mW. Everything that
 the clocks drive stays: macros, tree and flop clock pins take 105.2 of the
@@ -397,10 +473,10 @@ Per unit (mW, in service):
      - 5.986
      - 8.844
    * - ``u_context``
-     - 2.233
+     - 2.234
      - 0.003
      - 6.181
-     - 8.426
+     - 8.427
      - 5.667
      - 8.419
    * - ``u_xbar``
@@ -414,7 +490,7 @@ Per unit (mW, in service):
      - 1.458
      - 0.017
      -
-     - 1.491
+     - 1.492
      - 1.005
      - 1.683
    * - ``u_ingest``
@@ -490,8 +566,8 @@ spread over 1.5 times the time.
 Open
 ----
 
-* The 427 descriptor mismatches of the netlist simulation (both modes).
-* The speed of the netlist simulation (168 ns/s), which needs functional
-  models of the kit's cells in place of its UDPs.
-* ``run.py`` was not run end to end through ``make power-inservice`` on
-  this layout, because the bench check fails.
+* The first register or macro access that fails with the kit's cell models
+  was not located. The mechanism above is read from Verilator's generated
+  code, and the bench passes without it.
+* Mode B was simulated on the 1 ps tick only through ``make
+  power-inservice``. The zero-delay Liberty models were run in mode A only.
