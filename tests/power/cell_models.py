@@ -12,6 +12,7 @@ LIBERTY = ("asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz", "asap7sc7p5t_OA_RVT_TT_nl
            "asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib")
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "FILLERxp5", "DECAP")
 GROUP = re.compile(r"^\s*(cell|pin|ff|latch)\s*\(([^)]*)\)\s*\{", re.M)
+CLOCK_PORT = re.compile(r"(?:\w+_)?clk(?:_[a-z])?\Z")
 ATTRIBUTE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;', re.M)
 
 
@@ -285,11 +286,16 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--delay", type=int, default=1, help="clock-to-output of registers, latches and macros in ps")
+    parser.add_argument("--top", default="cwr")
     arguments = parser.parse_args()
     with open(arguments.netlist) as text:
-        used = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", text.read(), re.M))
+        netlist = text.read()
+    used = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", netlist, re.M))
+    ports = re.search(r"^\s*module\s+%s\s*\(([^;]*)\);" % arguments.top, netlist, re.M)
+    clocks = [] if ports is None else sorted(port.strip() for port in ports.group(1).split(",")
+                                             if CLOCK_PORT.match(port.strip()))
     try:
-        cells, macros = write_models(used, arguments.out, arguments.delay)
+        cells, macros = write_models(used, arguments.out, arguments.delay, arguments.top, clocks)
     except ModelError as error:
         print("cell_models: FAIL %s" % error)
         return 1

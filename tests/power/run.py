@@ -13,7 +13,6 @@ MODES = {"mode_a": 0, "mode_b": 1}
 PHYSICAL_ONLY = re.compile(r"^\s*(?:FILLER\w*|FILLERxp5\w*|TAPCELL\w*|DECAP\w*)\s+\S+\s*\(\s*\)\s*;\s*\n", re.M)
 VT_SUFFIX = re.compile(r"\b(\w+)_ASAP7_75t_(?:L|SL)\b")
 CELL = re.compile(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+\s|[A-Za-z_]\w*)\s*\(", re.M)
-CLOCK_PORT = re.compile(r"(?:\w+_)?clk(?:_[a-z])?\Z")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
 
 
@@ -177,7 +176,7 @@ def main():
             ports = re.search(r"^\s*module\s+cwr\s*\(([^;]*)\);", text.read(), re.M)
         if ports is None:
             raise CheckError("no module cwr in %s" % netlist_path)
-        clocks = sorted(port.strip() for port in ports.group(1).split(",") if CLOCK_PORT.match(port.strip()))
+        clocks = sorted(port.strip() for port in ports.group(1).split(",") if cells.CLOCK_PORT.match(port.strip()))
         try:
             modelled, macros = cells.write_models(used, cell_file, arguments.clock_to_output, "cwr", clocks)
         except cells.ModelError as error:
