@@ -48,9 +48,10 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # M7 RESERVATION
-# In each 10.8 um pitch of the M7 strap pairs, one band of 59 tracks (3.776 um), centred in
-# the gap between two pairs, is kept for the other channels' buses over the block: the 30
-# bands hold a third of the die's M7 tracks. An obstruction across the die's full height
+# In each 10.8 um pitch of the M7 strap pairs, one band centred in the gap between two pairs
+# is kept for the other channels' buses over the block, and the bands together hold a third of
+# the die's M7 tracks. Each band is as many tracks wide as that takes (59 tracks, 3.776 um,
+# on the 1.2 die's 30 bands; 60 on a die with 29). An obstruction across the die's full height
 # keeps our detailed routing out of each; the straps above already leave them clear. A band
 # starts half a track ahead of an M7 track, so that it holds whole tracks.
 set block [ord::get_db_block]
@@ -63,14 +64,23 @@ set strap_pitch [expr {round(10.8 * $dbu)}]
 set pair_left [expr {[$core xMin] + round(2.0 * $dbu)}]
 set pair_right [expr {$pair_left + round((2 * 0.544 + 0.32) * $dbu)}]
 set gap [expr {$pair_left + $strap_pitch - $pair_right}]
-set band_width [expr {59 * $track_pitch}]
+set band_count 0
+for {set left [expr {$pair_right + ($gap - 59 * $track_pitch) / 2}]} {$left + 59 * $track_pitch <= [$core xMax]} {incr left $strap_pitch} {
+  incr band_count
+}
+set die_tracks [expr {[$die dx] / $track_pitch}]
+set band_tracks [expr {max(59, ($die_tracks + 3 * $band_count - 1) / (3 * $band_count))}]
+set band_width [expr {$band_tracks * $track_pitch}]
 set bands 0
 for {set left [expr {$pair_right + ($gap - $band_width) / 2}]} {$left + $band_width <= [$core xMax]} {incr left $strap_pitch} {
   set start [expr {$track_origin + (($left - $track_origin) / $track_pitch) * $track_pitch - $track_pitch / 2}]
   odb::dbObstruction_create $block $m7 $start [$die yMin] [expr {$start + $band_width}] [$die yMax]
   incr bands
 }
-puts [format "M7 reservation: %d bands of %.2f um, %.1f%% of the core width" $bands \
+if {$bands != $band_count} {
+  error "M7 reservation: $bands bands of $band_tracks tracks fit, against $band_count of 59"
+}
+puts [format "M7 reservation: %d bands of %d tracks (%.2f um), %.1f%% of the core width" $bands $band_tracks \
   [expr {double($band_width) / $dbu}] [expr {100.0 * $bands * $band_width / [$core dx]}]]
 
 write_db $::env(BUILD_DIR)/2_4_pdn.odb
