@@ -249,7 +249,7 @@ foreach entry $group_gates {
       set net [[$gate findITerm GCLK] getNet]
     } else {
       set part_gate [odb::dbInst_create $block $group_gate_master "[$gate getName]_$index"]
-      set net [odb::dbNet_create $block "[$gate getName]_$index"]
+      set net [odb::dbNet_create $block "[$gate getName]_clock_$index"]
       foreach term {ENA SE} {
         [$part_gate findITerm $term] connect [[$gate findITerm $term] getNet]
       }

@@ -18,8 +18,8 @@ power: $(BUILD)/6_final.odb
 # POWER BREAKDOWN AND IN-SERVICE WORKLOAD
 # Per unit, per macro and by kind (clock tree, flop clock pins, data, leakage, macros) at TT.
 # The layout, netlist, parasitics and sign-off activity are settable, so that the same targets
-# run on a released build, for example POWER_FLOW=/var/cache/cwr-clean13/flow
-# POWER_SIGNOFF=/var/cache/cwr-clean13/signoff/cwr.
+# run on the build folder of a release, POWER_FLOW=<its build>/flow and
+# POWER_SIGNOFF=<its build>/signoff/cwr.
 POWER_FLOW ?= $(BUILD)
 POWER_SIGNOFF ?= build/signoff/cwr
 POWER_DB ?= $(POWER_FLOW)/6_final.odb

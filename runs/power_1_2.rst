@@ -5,7 +5,8 @@ Release 1.2 has no clock gate apart from the mux's two leg gates, so every
 flop and every macro takes every edge. This record splits the 1.2 final
 layout's power per unit, per macro and by kind, as the baseline for the
 gated layout. Every figure is at TT (0.70 V, 25 C) from Liberty, on the
-released 1.2 final layout (``/var/cache/cwr-clean13/flow/6_final.odb``) with
+released 1.2 final layout (the uninterrupted clean build of commit 834b24a,
+whose build folder is ``<1.2 build>`` below) with
 the sign-off run's extraction (``parasitics/TT.spef``). The macro figures
 rest on the SRAMs' typical-only views and on the kit's fake macros, which
 charge a fixed energy on every clock edge, so they and every total are
@@ -16,8 +17,8 @@ What was run
 
 ::
 
-    make power-breakdown POWER_FLOW=/var/cache/cwr-clean13/flow \
-         POWER_SIGNOFF=/var/cache/cwr-clean13/signoff/cwr POWER_THREADS=1
+    make power-breakdown POWER_FLOW=<1.2 build>/flow \
+         POWER_SIGNOFF=<1.2 build>/signoff/cwr POWER_THREADS=1
 
 ``scripts/power_breakdown.tcl`` sources ``scripts/power_by_mode.tcl`` for
 the session, the activity and the design figure, then takes every cell's
@@ -247,8 +248,8 @@ scaling.
 
 What was run::
 
-    make power-inservice POWER_FLOW=/var/cache/cwr-clean13/flow \
-         POWER_SIGNOFF=/var/cache/cwr-clean13/signoff/cwr POWER_THREADS=3
+    make power-inservice POWER_FLOW=<1.2 build>/flow \
+         POWER_SIGNOFF=<1.2 build>/signoff/cwr POWER_THREADS=3
 
 It regenerates the stimulus and checks it against the committed files,
 runs ``run.py`` on ``6_final.v`` with both modes side by side, and then the
