@@ -168,11 +168,11 @@ foreach {name record} $cells {
     continue
   }
   foreach pin_name {CLK GCLK ENA SE} {
-    lassign [get_property [get_pins $name/$pin_name] activity] density($pin_name) duty($pin_name)
+    lassign [get_property [get_pins $name/$pin_name] activity] gate_density($pin_name) gate_duty($pin_name)
   }
-  set shut [expr {$density(CLK) > 0 ? 1.0 - $density(GCLK) / $density(CLK) : 0.0}]
-  puts $gates [join [list $name $cell [format %.4g $density(CLK)] [format %.4g $density(GCLK)] [format %.4f $duty(ENA)] \
-    [format %.4g $density(ENA)] [format %.4f $duty(SE)] [format %.4f $shut]] \t]
+  set shut [expr {$gate_density(CLK) > 0 ? 1.0 - $gate_density(GCLK) / $gate_density(CLK) : 0.0}]
+  puts $gates [join [list $name $cell [format %.4g $gate_density(CLK)] [format %.4g $gate_density(GCLK)] \
+    [format %.4f $gate_duty(ENA)] [format %.4g $gate_density(ENA)] [format %.4f $gate_duty(SE)] [format %.4f $shut]] \t]
   incr gate_count
 }
 close $gates

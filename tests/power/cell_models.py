@@ -109,6 +109,8 @@ def expression(function):
 def cell_model(name, cell, delay):
     inputs = [pin for pin, direction, _ in cell["pins"] if direction == "input"]
     outputs = [(pin, function) for pin, direction, function in cell["pins"] if direction == "output"]
+    if name.startswith("ICG"):
+        return clock_gate_model(name, inputs, outputs)
     if not outputs or any(function is None for _, function in outputs):
         raise ModelError("%s has an output without a function" % name)
     lines = ["module %s (%s);" % (name, ", ".join([pin for pin, _ in outputs] + inputs))]
@@ -169,6 +171,24 @@ def cell_model(name, cell, delay):
         lines.append("  assign %s%s = %s;" % ("#%d " % delay if delay else "", pin, expression(function)))
     lines.append("endmodule")
     return lines
+
+
+# The kit's clock gates describe their latch by a state table, which the reader does not take.
+# The enable, or the test enable, is held while the clock is high, and the gated clock follows
+# the clock without delay, as every other cell of the clock tree does.
+def clock_gate_model(name, inputs, outputs):
+    if sorted(inputs) != ["CLK", "ENA", "SE"] or [pin for pin, _ in outputs] != ["GCLK"]:
+        raise ModelError("%s does not have the pins of a clock gate" % name)
+    return ["module %s (GCLK, CLK, ENA, SE);" % name,
+            "  input CLK;",
+            "  input ENA;",
+            "  input SE;",
+            "  output GCLK;",
+            "  reg enable_held = 1'b0;",
+            "  always_latch",
+            "    if (~CLK) enable_held <= ENA | SE;",
+            "  assign GCLK = CLK & enable_held;",
+            "endmodule"]
 
 
 # MACRO WRAPPERS

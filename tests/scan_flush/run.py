@@ -445,10 +445,17 @@ def hierarchical(instance):
     return instance.name + " " if instance.name.startswith("\\") else instance.name
 
 
+# A probed flop is the first of its chain not behind a clock gate, since a gate stays shut
+# while the function after shift is idle.
 def probes(netlist, chains, path):
+    gated = set(instance.pins.get("GCLK", (None,))[0] for instance in netlist.instances if instance.cell.startswith("ICG"))
     lines = []
     for domain, index in sorted(PROBE_CHAINS.items()):
-        name = hierarchical(netlist.instances[chains[index].flops[0]])
+        ungated = [position for position in chains[index].flops
+                   if netlist.instances[position].pins.get("CLK", (None,))[0] not in gated]
+        if not ungated:
+            raise CheckError("every flop of chain %d is behind a clock gate, so none can be probed" % index)
+        name = hierarchical(netlist.instances[ungated[0]])
         lines.append("assign %s_flop_clk = dut.%s.CLK;\n" % (domain, name))
     with open(path, "w") as out:
         out.writelines(lines)
