@@ -8,7 +8,8 @@ that review. Rows S1 to S6 come from a second reading of the fixed plan, and
 S7 from the first gate-level runs, and S8 from the first sign-off's crossing
 check. Rows C1 to C4 come from a review of the NAND-based clock mux as built,
 and rows M1 to M5 from a review of a change to matched inverting pairs in the
-mux, which was dropped for a trim on the routed nets.
+mux, which was dropped for a trim on the routed nets. Rows P1 and P2 come from
+a review of the clock gating of release 1.3.
 Where a row names a bench run, the run
 checks the case against the reference model or the port rules of the
 interface specification.
@@ -481,3 +482,63 @@ The review also found these to hold:
 The model gives the external driver a rise-fall difference of its own of
 -6.3 / -2.7 / -1.0 ps at SS / TT / FF. That part belongs to the chip, and the
 switch run starts at the ``clk_a`` pin with a 50% source.
+
+Clock gating for power
+----------------------
+
+Release 1.3 gates the macro clock pins and the enabled register groups. The
+plan of that change was reviewed in the same way, and two faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - A gated group with a synchronous reset keeps its value through the
+       reset. The core's 16-bit frame counter loads on a finished frame and
+       clears on the core reset. Gated by the finished frame alone, its gate
+       is shut from the second reset cycle, so a FRAMES read after a core
+       reset in mid-traffic returns at least 6 too many. The FIFO pointers
+       fail the same way if gated by their take and fetch strobes alone, and
+       stale words reach ``dec_data`` after a reset.
+     - serious
+     - A gate's enable is the OR of every condition that loads its group,
+       the domain's reset and every clear included: the frame count's gate
+       opens on ``core_reset`` and on a finished frame, and the FIFO
+       pointers' gates on their flush clears.
+     - the bench's reset runs (``reset_core``, ``reset_core_b``,
+       ``reset_dec``, ``reset_random``, ``reset_sweep``) on the RTL and on
+       the synthesized and final netlists, the netlists from three random
+       starts and from all ones (sign-off's bench and gate-level checks)
+   * - P2
+     - An ICGx4 is slower than the stage it replaces. At a macro clock pin
+       it gives 49.0 ps at SS into 26 fF against the BUFx12f's 28.4 ps, and
+       with 32 flops it adds 10.7 ps at SS over a loaded leaf. With the core
+       skew at 75.8 ps at FF, a gated group at the south corners would take
+       it to 80.7 ps and a south-row bank to 85.7 ps, and SRAM input hold at
+       FF would lose 9.9 ps against a margin of 3.0 ps.
+     - serious
+     - An ICGx8DC at each macro clock pin, in place of its BUFx12f, and one
+       ICGx4 for about 16 flops at its part's centre, in place of a leaf
+       buffer.
+     - insertion and skew per domain at SS and FF after the tree stage and
+       on the final layout (``runs/release_1_3.rst``), hold cells by class
+       (``make hold-cells``)
+
+The review also found these to hold: the macro enables come from flops
+nearby and meet the gate's setup at SS with room; a gate's enable hold is
+easy within one tree; the macro models hold their outputs when not accessed,
+so the function is unchanged; with the test enable on ``scan_en`` every gate
+is open in shift; and the clock switch, trim, latency, drain and coverage are
+untouched by the gating.
+
+The plan's one ICGx4 for about 16 flops assumed that a gate takes the place
+of a loaded leaf. In the layout the leaves lose their gated flops, and the
+gates double the leaf-level drivers, so the tree stage also cuts the leaves
+again and gives the gates' parents buffers of their own level
+(``runs/release_1_3.rst``).

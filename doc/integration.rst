@@ -228,6 +228,13 @@ changes at the ports, and the gating needs no signal from the chip.
 The gates sit at the leaf level of the clock tree, in place of leaf buffers,
 so insertion and skew keep the budgets of the other leaves.
 
+With the gates, the first routed layout of release 1.3 (development build,
+Liberty at TT, estimates since the SRAM views are typical only) takes 13.9
+mW in mode A and 10.7 mW in mode B in service (one symbol of 238 beats every
+20 us), against 105.6 and 73.5 mW without them, and 23.2 / 17.2 / 16.7 mW in
+mode A / mode B / shift with the sign-off's busier workload. The power
+section below holds the released 1.2 figures until 1.3 is released.
+
 Resets
 ------
 

@@ -91,7 +91,16 @@ SRAMs' typical-only views and is an estimate until sign-off.
      - 0
      - 0 markers; drc pass
      - 8,193
+   * - `release 1.3, development layout <release_1_3.rst>`_
+     - c2bc244
+     - clock-gated RTL, gates at leaf level, GDS, sign-off without record, own checks
+     - -13.2 (mode_a SS)
+     - -14.6
+     - -1.6 at FF (all modes)
+     - 0
+     - 0 markers; drc pass
+     - 7,307
 
-Records: `release 1.2 <release_1_2.rst>`_, `release 1.1 <release_1_1.rst>`_, `shift view at 1.0 <shift_view.rst>`_, `closure <closure.rst>`_, `first synthesis <first_synthesis.rst>`_, `first placement
+Records: `release 1.3 <release_1_3.rst>`_, `power of 1.2 <power_1_2.rst>`_, `release 1.2 <release_1_2.rst>`_, `release 1.1 <release_1_1.rst>`_, `shift view at 1.0 <shift_view.rst>`_, `closure <closure.rst>`_, `first synthesis <first_synthesis.rst>`_, `first placement
 <first_placement.rst>`_, `mutants <mutants.rst>`_, `first route <first_route.rst>`_,
 `first sign-off <first_signoff.rst>`_, `final layout <final_layout.rst>`_.

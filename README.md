@@ -23,18 +23,83 @@ bands stay empty.
 
 ## Status
 
-The design is **not signed off**. Release 1.2 is commit 834b24a. A clean
-clone of it, with `build/` empty, ran `make signoff` in one piece on 8
-threads, from synthesis through every ECO round, the clock mux trim, fill,
-GDS, the record run and every own check (3 h 18 min, peak 32.5 GiB), and
-`make release` then gave **SIGNOFF PASS** at level `cwr` on the same
-database in a run of its own (29 checks pass, five not applicable, record
-check passed), with setup and hold met in mode_a, mode_b and shift at SS, TT
-and FF. The project's own checks pass but one: the clock switch on the final
-netlist, whose shortest phase at the mux output lies 0.04 to 0.06 ps under
-half the `clk_a` period. Since the design is signed off only when the
-sign-off passes and those checks pass, it is not signed off, and that check
-stands in `signoff/pending`.
+The design is **not signed off**. Release 1.2, commit 834b24a, stays the
+released design and builds from that commit. A clean clone of it, with
+`build/` empty, ran `make signoff` in one piece on 8 threads, from synthesis
+through every ECO round, the clock mux trim, fill, GDS, the record run and
+every own check (3 h 18 min, peak 32.5 GiB), and `make release` then gave
+**SIGNOFF PASS** at level `cwr` on the same database in a run of its own (29
+checks pass, five not applicable, record check passed), with setup and hold
+met in mode_a, mode_b and shift at SS, TT and FF. The project's own checks
+pass but one: the clock switch on the final netlist, whose shortest phase at
+the mux output lies 0.04 to 0.06 ps under half the `clk_a` period. Since the
+design is signed off only when the sign-off passes and those checks pass, it
+is not signed off, and that check stands in `signoff/pending`. The table of
+targets below holds the 1.2 figures.
+
+Release 1.3, the block's clock gating for power, is under way on the commits
+after 834b24a and is not released (`runs/release_1_3.rst`). What stands:
+
+- The power of the 1.2 layout per unit, per macro and by kind, with the
+  sign-off's workload and with an in-service workload of our own (one
+  symbol of 238 beats every 20 us, K = 8, two frames), simulated on the
+  final netlist without cell delays (`make power-breakdown
+  power-inservice`, `runs/power_1_2.rst`): 105.6 mW in mode A and 73.5 mW in
+  mode B in service at TT, of which the macros' per-edge energy is 84.1 and
+  58.9 mW.
+- The RTL gates every macro clock pin (27 gates) and 48 register groups of
+  the core and decoder side behind `cwr_icg`, the kit's ICG with `scan_en`
+  on its test enable: 5,888 of 9,280 flops (63.4%). The unchanged bench,
+  coverage and mutants pass at the 1.2 bars.
+- The tree stage puts the gates at leaf level and was judged before routing:
+  insertion 346.1 / 348.4 ps from `clk_a` / `clk_b` at SS (estimate) and
+  core skew 76.7 ps at SS and 73.0 ps at FF.
+- One development layout was routed to the GDS and signed off without
+  `--record` (figures below). In service its power at TT is 13.9 mW in mode
+  A and 10.7 mW in mode B (14.5% of 1.2's, against an aim of a third), and
+  with the sign-off's workload 23.2 and 17.2 mW against 1.2's 108.5 and
+  75.3 mW. Every gate is shut in at least 97% of its clock's cycles in
+  service. It missed setup by 13.2 ps at SS on two
+  endpoints, hold by 1.6 ps at FF on five, and the slew limit on 10 to 20
+  crossbar pins; its die kept one M7 band too few, which commit dafc71d
+  fixes.
+
+The figures of the development layout come from its own sign-off run and
+own checks: the layout of commit c2bc244's flow, with the gate parts' clock
+nets renamed on the routed database as commit 48400ab names them, and the
+M7 bands of the floorplan before dafc71d. Power, timing and IR drop rest on
+the SRAMs' typical-only views and are estimates.
+
+| figure | limit | 1.2 (834b24a) | 1.3 development layout |
+|---|---|---|---|
+| power at TT, sign-off workload, mode_a / mode_b / shift (Liberty, estimate) | none set; 1.3 aims below 1.2 in mode_a and mode_b | 108.5 / 75.3 / 17.3 mW | 23.2 / 17.2 / 16.7 mW |
+| power at TT, in service, mode_a / mode_b (Liberty, estimate) | 1.3 aims at a third of 1.2 in mode_b | 105.6 / 73.5 mW | 13.9 / 10.7 mW (mode_b 14.5% of 1.2) |
+| clock switch on the final netlist: shortest high / low phase at the mux output, SS / TT / FF | 444.44 ps | 444.40 / 444.48, 444.49 / 444.39, 444.50 / 444.38 ps | 444.48 / 444.40, 444.54 / 444.34, 444.55 / 444.33 ps (1.2's trim table) |
+| flops behind clock gates | none set | 0 of 9,286 | 5,888 of 9,280 (63.4%), 491 gates |
+| cells at synthesis | about 50,000 | 57,118 | 44,884 |
+| die area | 76,500 um2 | 76,459 um2 | 74,057 um2 |
+| utilization (cells and macros) | 48% at the floorplan | 50.1% | 50.4% |
+| setup, mode_a, SS / TT / FF | 0 | +41.0 / +150.0 / +188.6 ps | **-13.2** / +139.5 / +214.6 ps |
+| setup, mode_b, SS / TT / FF | 0 | +86.6 / +185.0 / +241.0 ps | +122.6 / +229.1 / +284.3 ps |
+| hold, mode_a and mode_b, SS / TT / FF | 0 | +20.0 / +10.0 / +3.0 ps | +12.0 / +4.9 / **-1.6** ps |
+| hold, shift, SS / TT / FF | 0 | +10.4 / +10.0 / +3.0 ps | +12.0 / +4.9 / **-1.6** ps |
+| clock insertion from clk_a / clk_b, SS | 350 ps | 322.2 / 321.2 ps | 326.0 / 325.0 ps |
+| clock insertion from clk_a / clk_b, FF | 350 ps | 242.4 / 242.3 ps | 236.8 / 236.8 ps |
+| core skew, SS / FF | 80 ps | 72.2 / 75.8 ps | 65.8 / 63.9 ps |
+| clock-pin slew at TT | 60 ps | 54.1 ps | 53.9 ps |
+| static IR drop, worst rail | 3% | 1.29% | 1.13% |
+| hold cells, port / scan / SRAM input / functional | none set | 2,830: 1,094 / 523 / 183 / 1,030 | 3,958: 1,862 / 845 / 130 / 1,121 |
+
+Open for 1.3:
+
+- The timing and slew misses above, by a routed ECO round.
+- 1,128 more hold cells than 1.2: 628 more on `eq_data` and 112 on
+  `map_data`, whose port registers lost their hold muxes' delay with the
+  gating, and 322 more on scan paths.
+- The clock mux's trim table from the 1.3 layout, and the trim stage built
+  again from it.
+- The uninterrupted clean build of the 1.3 commit, its record run and
+  `make release`.
 
 The 1.2 figures were first made on an incremental database at commit
 bc1b0d3 (same layout inputs), whose release run also gave SIGNOFF PASS; the
