@@ -316,6 +316,15 @@ is fixed yet; the port registers could take their gates from one level
 higher in the tree, within the skew limit, and the stitch could follow the
 leaves.
 
+Most of the port cells came in at the shift hold stage (633 against 244).
+The shift view (``make shift-view``) showed why: the shift SDC picks its
+port reference register when it is read, and in the flow's sessions the
+gated flops had no clock at that moment, so the reference stood 12.7 ps (SS)
+and 9.1 ps (FF) ahead of the mean of all 9,282 registers that sign-off
+takes. Commit c8407a4 sets the shift port delays again once the gated flops
+are clocked; on the development layout the reference then is the mean
+(270.5 ps at SS). Its effect on the hold cells shows in the next build.
+
 Clock switch
 ------------
 
