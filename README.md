@@ -59,10 +59,9 @@ after 834b24a and is not released (`runs/release_1_3.rst`). What stands:
   A and 10.7 mW in mode B (14.5% of 1.2's, against an aim of a third), and
   with the sign-off's workload 23.2 and 17.2 mW against 1.2's 108.5 and
   75.3 mW. Every gate is shut in at least 97% of its clock's cycles in
-  service. It missed setup by 13.2 ps at SS on two
-  endpoints, hold by 1.6 ps at FF on five, and the slew limit on 10 to 20
-  crossbar pins; its die kept one M7 band too few, which commit dafc71d
-  fixes.
+  service. It missed setup by 13.2 ps at SS on two endpoints, hold by 1.6
+  ps at FF on five, and the slew limit on 10 to 20 crossbar pins, and its
+  die kept one M7 band too few, which commit dafc71d fixes.
 
 The figures of the development layout come from its own sign-off run and
 own checks: the layout of commit c2bc244's flow, with the gate parts' clock
@@ -95,7 +94,9 @@ Open for 1.3:
 - The timing and slew misses above, by a routed ECO round.
 - 1,128 more hold cells than 1.2: 628 more on `eq_data` and 112 on
   `map_data`, whose port registers lost their hold muxes' delay with the
-  gating, and 322 more on scan paths.
+  gating, and 322 more on scan paths. Most port cells came in at the shift
+  hold stage, whose port reference stood 12.7 ps ahead of sign-off's until
+  commit c8407a4.
 - The clock mux's trim table from the 1.3 layout, and the trim stage built
   again from it.
 - The uninterrupted clean build of the 1.3 commit, its record run and
