@@ -335,6 +335,23 @@ phase 444.48 / 444.40 ps at SS, 444.54 / 444.34 ps at TT and 444.55 / 444.33
 ps at FF, against 444.40 / 444.48, 444.49 / 444.39 and 444.50 / 444.38 ps in
 1.2 (limit 444.44 ps). The table is to be made again from the 1.3 layout.
 
+Own checks
+----------
+
+On the development layout, after its sign-off run (``make own-checks`` with
+the final database held as built):
+
+* passed: scan flush through all eight chains (1,722 shift cycles, after the
+  probe was moved to a flop not behind a gate, commit 578635c), clock,
+  utilization and SLVT figures (24 of 24), four-state start, parked clock,
+  clock switch on the RTL, shift view, and the hand-off views (``HANDOFF
+  CHECK PASS``: nine Liberty views within 2.2 / 1.6 / 1.3 ps of our own
+  derated port timing at slow / typical / fast);
+* failed: the floorplan check (M7 bands, above) and the clock switch on the
+  netlist (below);
+* report only: capture fails 380 endpoint checks at SS and 400 at FF (1.2:
+  329 and 379), all launched from the ``reg_clk`` or ``dec_clk`` tree.
+
 Power before and after
 ----------------------
 
