@@ -350,7 +350,8 @@ the final database held as built):
 * failed: the floorplan check (M7 bands, above) and the clock switch on the
   netlist (below);
 * report only: capture fails 380 endpoint checks at SS and 400 at FF (1.2:
-  329 and 379), all launched from the ``reg_clk`` or ``dec_clk`` tree.
+  329 and 379). All are launched from the ``reg_clk`` or ``dec_clk`` tree but
+  five at FF, which are the core hold miss that sign-off reports (-1.6 ps).
 
 Power before and after
 ----------------------
