@@ -207,7 +207,7 @@ ci-checks: function clock-switch four-state parked-clock flow-checks early check
 
 # ROUTING
 .PHONY: cts hold grt route eco eco-port mux-trim eco-fast final
-$(eval $(call hash,cts,$(BUILD)/3_place.odb flow/cts.tcl flow/clock_report.tcl flow/timing.tcl flow/libraries.tcl flow/routing.tcl $(SDC_A) $(SDC_B)))
+$(eval $(call hash,cts,$(BUILD)/3_place.odb flow/cts.tcl flow/scan_restitch.tcl flow/clock_report.tcl flow/timing.tcl flow/libraries.tcl flow/routing.tcl $(SDC_A) $(SDC_B)))
 $(BUILD)/4_cts.odb: $(BUILD)/cts.hash
 	$(call run,cts)
 	MODE=mode_b SDC_FILE=$(SDC_MODE_B) TIMING_DB=$(BUILD_DIR)/4_cts.odb CLOCK_TREE=1 \
@@ -233,7 +233,7 @@ $(BUILD)/5_route.odb: $(BUILD)/route.hash
 # ECO on the routed database: electrical, setup and hold repair in mode A at both corners.
 eco_run = MODE=$(1) SDC_FILE=$(abspath constraints/$(1).sdc) ECO_IN=$(BUILD_DIR)/$(2).odb SPEF_IN=$(BUILD_DIR)/$(2).spef \
   ECO_OUT=$(BUILD_DIR)/$(3).odb SPEF_OUT=$(BUILD_DIR)/$(3).spef $(OPENROAD) flow/$(4).tcl 2>&1 | tee $(BUILD)/logs/$(3).log
-$(eval $(call hash,eco,$(BUILD)/5_route.odb flow/eco.tcl flow/port_margin.tcl flow/corners.tcl flow/shift_gates.tcl flow/routing.tcl constraints/mode_a.sdc))
+$(eval $(call hash,eco,$(BUILD)/5_route.odb flow/eco.tcl flow/slow_nets.tcl flow/port_margin.tcl flow/corners.tcl flow/shift_gates.tcl flow/routing.tcl constraints/mode_a.sdc))
 $(BUILD)/5_2_eco.odb: $(BUILD)/eco.hash
 	$(call eco_run,mode_a,5_route,5_2_eco,eco)
 

@@ -500,6 +500,10 @@ foreach entry $core_drivers {
 puts [format "leaf balance: latest sink %.1f, %d size steps on %d core leaf drivers" $tree_latest $resized [llength $core_drivers]]
 estimate_parasitics -placement
 
+# SCAN CHAINS BY LEAF
+source $::env(FLOW_DIR)/scan_restitch.tcl
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # Only the slow corner is loaded here: with the fast one too, the tree builder picks a dummy
 # load from the fast Liberty and finds no layout for it (CTS-0118). Hold at the fast corner

@@ -113,6 +113,8 @@ if {$mode eq "mode_a"} {
   # across the block.
   unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design
+  source $::env(FLOW_DIR)/slow_nets.tcl
+  split_slow_nets 320 20 24 BUFx4f_ASAP7_75t_SL
   set_case_analysis 0 [get_ports {test_mode scan_en}]
   repair_timing -setup -setup_margin 0 -repair_tns 100
 }
