@@ -354,6 +354,7 @@ foreach entry $macro_gates {
   dict lappend gates_on_parent [$parent getName] $gate
 }
 set parent_buffer_count 0
+set nets_ahead [dict create]
 set moved 0
 set far [expr {25 * $dbu}]
 dict for {parent_name gates} $gates_on_parent {
@@ -405,8 +406,37 @@ dict for {parent_name gates} $gates_on_parent {
     $buffer setPlacementStatus PLACED
     incr index
   }
+  dict set nets_ahead [$ahead getName] $ahead
 }
 puts "$parent_buffer_count buffers added beside the [dict size $gates_on_parent] leaf parents that drive gates, $moved buffers halfway to distant parts"
+
+# NETS AHEAD
+# The parts' buffers add loads to the net ahead of each parent, up to 15 spread over 70 um,
+# while its driver stays where the tree builder put it for the loads it had. On the 1.3
+# placement with 60-track M7 bands a level-3 buffer 40 um from the centre of its new loads
+# gave them 77 ps stages and the tree's latest sinks (357.5 ps at SS, limit 350). Each net
+# ahead's driver therefore moves to the centre of its loads; on that placement the core
+# tree's sinks then spanned 274.5 to 329.1 ps, against 267.2 to 360.6. Moving the level-2
+# buffers as well, away from the branch points, made it 293.3 to 342.9.
+set ahead_moved 0
+dict for {name ahead} $nets_ahead {
+  set driver [[$ahead getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$ahead getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  $driver setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $driver setPlacementStatus PLACED
+  incr ahead_moved
+}
+puts "$ahead_moved drivers of nets ahead of gate parents moved to their loads' centres"
 detailed_placement
 
 # CONSTRAINTS ON THE BUILT TREE
