@@ -518,9 +518,13 @@ foreach entry $core_drivers {
   foreach master [dict get $smaller [[$driver getMaster] getName]] {
     set before [[$driver getMaster] getName]
     replace_cell [$driver getName] $master
+    # replace_cell drops the estimated wires of the cell's nets, which would then time as
+    # ideal, so they are estimated again before the sinks are read.
+    estimate_parasitics -placement
     lassign [sink_range $driver $output] earliest latest slew
     if {$latest > $tree_latest || $slew > 50} {
       replace_cell [$driver getName] $before
+      estimate_parasitics -placement
       break
     }
     incr resized
