@@ -248,12 +248,15 @@ $(eval $(call hash,mux_trim,$(BUILD)/5_3_eco_port.odb flow/mux_trim.tcl flow/mux
 $(BUILD)/5_3_mux_trim.odb: $(BUILD)/mux_trim.hash
 	ECO_IN=$(BUILD_DIR)/5_3_eco_port.odb ECO_OUT=$(BUILD_DIR)/5_3_mux_trim.odb $(OPENROAD) flow/mux_trim.tcl 2>&1 | tee $(BUILD)/logs/mux_trim.log
 
-# Hold at FF alone in each mode, as sign-off loads it, then one detailed route of what changed.
+# Slew once more on the port round's extraction, then hold at FF alone in each mode, as sign-off
+# loads it, then one detailed route of what changed.
 fast_run = MODE=$(1) SDC_FILE=$(abspath constraints/$(1).sdc) ECO_IN=$(BUILD_DIR)/$(2).odb SPEF_IN=$(BUILD_DIR)/5_3_eco_port.spef \
   ECO_OUT=$(BUILD_DIR)/$(3).odb $(OPENROAD) flow/eco_fast.tcl 2>&1 | tee $(BUILD)/logs/$(3).log
-$(eval $(call hash,eco_fast,$(BUILD)/5_3_mux_trim.odb flow/eco_fast.tcl flow/hold_leftovers.tcl flow/eco_route.tcl flow/port_margin.tcl flow/corners.tcl flow/shift_gates.tcl flow/routing.tcl constraints/mode_a.sdc constraints/mode_b.sdc constraints/shift.sdc))
+$(eval $(call hash,eco_fast,$(BUILD)/5_3_mux_trim.odb flow/eco_slew.tcl flow/slow_nets.tcl flow/eco_fast.tcl flow/hold_leftovers.tcl flow/eco_route.tcl flow/port_margin.tcl flow/corners.tcl flow/shift_gates.tcl flow/routing.tcl constraints/mode_a.sdc constraints/mode_b.sdc constraints/shift.sdc))
 $(BUILD)/5_5_eco_fast.odb: $(BUILD)/eco_fast.hash
-	$(call fast_run,shift,5_3_mux_trim,5_4_fast_shift)
+	MODE=mode_a SDC_FILE=$(abspath constraints/mode_a.sdc) ECO_IN=$(BUILD_DIR)/5_3_mux_trim.odb SPEF_IN=$(BUILD_DIR)/5_3_eco_port.spef \
+	  ECO_OUT=$(BUILD_DIR)/5_3_slew.odb $(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(BUILD)/logs/5_3_slew.log
+	$(call fast_run,shift,5_3_slew,5_4_fast_shift)
 	$(call fast_run,mode_a,5_4_fast_shift,5_4_fast_mode_a)
 	$(call fast_run,mode_b,5_4_fast_mode_a,5_4_fast_mode_b)
 	$(call eco_run,mode_a,5_4_fast_mode_b,5_5_eco_fast,eco_route)
