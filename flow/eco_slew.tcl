@@ -24,10 +24,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
-split_slow_nets 320 20 24 BUFx4f_ASAP7_75t_SL
-set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # CLOCK CELLS OFF THE ROWS BESIDE THE MACROS
 # The core grid's M5 straps stop at the macro grids' halo, 1.08 um from each macro, but the
@@ -37,7 +33,8 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 # above the store banks of the east columns, and sign-off read 3.5% (VDD) and 3.8% (VSS) of
 # static drop there, against 3%. Every clock buffer, gate and dummy load in those rows moves
 # just clear of the halo; legalization and the fast round's route follow. The other cells
-# there switch far less often.
+# there switch far less often. They move first, so that the slow-net split below sees where
+# their pins now are.
 set halo [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -76,6 +73,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "$clock_cells_moved clock cells moved clear of the macros' grid halo"
+
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+split_slow_nets 320 20 24 BUFx4f_ASAP7_75t_SL 1
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
 detailed_placement
 check_placement
 

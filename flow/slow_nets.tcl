@@ -19,7 +19,7 @@ proc slow_net_parts {pins size} {
             [slow_net_parts [lrange $sorted $half end] $size]]
 }
 
-proc split_slow_nets {limit margin size buffer_cell} {
+proc split_slow_nets {limit margin size buffer_cell {halve_small 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   # The limit less the margin is set on the design for the report alone, then relaxed again so
@@ -56,11 +56,15 @@ proc split_slow_nets {limit margin size buffer_cell} {
       }
       lappend loads [list [$iterm getInst] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [[$iterm getMTerm] getName]]
     }
-    if {[llength $loads] <= $size} {
+    # A net of no more loads than a part is left to repair_design, unless halve_small is set:
+    # then one of four loads or more is halved. On the second 1.3 build a BUFx2 net of 23 loads
+    # over 75 um, left to repair_design at 300 ps, reached 328.8 ps once a gate on it had moved.
+    if {[llength $loads] <= $size && (!$halve_small || [llength $loads] < 4)} {
       puts "slow net $name: [llength $loads] loads, left to repair_design"
       continue
     }
-    set parts [slow_net_parts $loads $size]
+    set part_size [expr {[llength $loads] <= $size ? ([llength $loads] + 1) / 2 : $size}]
+    set parts [slow_net_parts $loads $part_size]
     set index 0
     foreach part $parts {
       set pins {}
