@@ -32,10 +32,13 @@ global_route -start_incremental
 # at its ends. On the second 1.3 build the tree stage had put five clock buffers in the row
 # above the store banks of the east columns, and sign-off read 3.5% (VDD) and 3.8% (VSS) of
 # static drop there, against 3%. Every clock buffer, gate and dummy load in those rows moves
-# just clear of the halo; legalization and the fast round's route follow. The other cells
+# clear of them; legalization and the fast round's route follow. The other cells
 # there switch far less often. They move first, so that the slow-net split below sees where
 # their pins now are.
-set halo [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
+# The rail on the halo's edge is weak too: a buffer moved just clear of the halo, onto the VSS
+# rail 1.08 um above the banks, read 5.2% there. The reach is therefore the halo and one row.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo [expr {round(1.08 * [$block getDbUnitsPerMicron]) + $row_height}]
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
