@@ -100,6 +100,15 @@ SRAMs' typical-only views and is an estimate until sign-off.
      - 0
      - 0 markers; drc pass
      - 7,307
+   * - `release 1.3, second development layout <release_1_3.rst>`_
+     - 3402ac1 to b6597e3
+     - chains by leaf, tree stage judged, trim table from the layout, slew and clock-cell round, GDS, sign-off without record (only record fails), own checks
+     - +0.8 (mode_a SS)
+     - 0
+     - +1.3 at FF (mode_a, mode_b)
+     - 0
+     - 0 markers; drc pass
+     - 7,226
 
 Records: `release 1.3 <release_1_3.rst>`_, `power of 1.2 <power_1_2.rst>`_, `release 1.2 <release_1_2.rst>`_, `release 1.1 <release_1_1.rst>`_, `shift view at 1.0 <shift_view.rst>`_, `closure <closure.rst>`_, `first synthesis <first_synthesis.rst>`_, `first placement
 <first_placement.rst>`_, `mutants <mutants.rst>`_, `first route <first_route.rst>`_,

@@ -51,54 +51,63 @@ after 834b24a and is not released (`runs/release_1_3.rst`). What stands:
   the core and decoder side behind `cwr_icg`, the kit's ICG with `scan_en`
   on its test enable: 5,888 of 9,280 flops (63.4%). The unchanged bench,
   coverage and mutants pass at the 1.2 bars.
-- The tree stage puts the gates at leaf level and was judged before routing:
-  insertion 346.1 / 348.4 ps from `clk_a` / `clk_b` at SS (estimate) and
-  core skew 76.7 ps at SS and 73.0 ps at FF.
-- One development layout was routed to the GDS and signed off without
-  `--record` (figures below). In service its power at TT is 13.9 mW in mode
-  A and 10.7 mW in mode B (14.5% of 1.2's, against an aim of a third), and
-  with the sign-off's workload 23.2 and 17.2 mW against 1.2's 108.5 and
-  75.3 mW. Every gate is shut in at least 97% of its clock's cycles in
-  service. It missed setup by 13.2 ps at SS on two endpoints, hold by 1.6
-  ps at FF on five, and the slew limit on 10 to 20 crossbar pins, and its
-  die kept one M7 band too few, which commit dafc71d fixes.
+- The tree stage puts the gates at leaf level, moves the drivers of the
+  gate parents' nets to their loads, and was judged before routing on the
+  second build: insertion 330.2 / 332.5 ps from `clk_a` / `clk_b` at SS and
+  244.4 / 245.9 ps at FF (estimate), core skew 63.8 ps at SS and 60.0 ps at
+  FF. Scan chains are ordered by leaf after the tree.
+- Two development layouts were routed to the GDS and signed off without
+  `--record`. The second was built from an empty `build/`, in parts as the
+  flow changed; its figures, own checks and power are below.
 
-The figures of the development layout come from its own sign-off run and
-own checks: the layout of commit c2bc244's flow, with the gate parts' clock
-nets renamed on the routed database as commit 48400ab names them, and the
-M7 bands of the floorplan before dafc71d. Power, timing and IR drop rest on
-the SRAMs' typical-only views and are estimates.
+The second layout's figures come from its own sign-off run (`signoff run`
+without `--record`: SIGNOFF FAIL, 28 checks pass, only the record check
+fails, since every figure moved from 1.2's record) and from its own checks.
+Its stages up to the port round ran the flow of commit 3402ac1 and the
+trim stage to the GDS the flow of commit b6597e3, whose later tree and
+routed-ECO changes leave those stages as they ran. Power, timing and IR drop
+rest on the SRAMs' typical-only views and are estimates.
 
-| figure | limit | 1.2 (834b24a) | 1.3 development layout |
+| figure | limit | 1.2 (834b24a) | 1.3 second development layout |
 |---|---|---|---|
 | power at TT, sign-off workload, mode_a / mode_b / shift (Liberty, estimate) | none set; 1.3 aims below 1.2 in mode_a and mode_b | 108.5 / 75.3 / 17.3 mW | 23.2 / 17.2 / 16.7 mW |
 | power at TT, in service, mode_a / mode_b (Liberty, estimate) | 1.3 aims at a third of 1.2 in mode_b | 105.6 / 73.5 mW | 13.9 / 10.7 mW (mode_b 14.5% of 1.2) |
-| clock switch on the final netlist: shortest high / low phase at the mux output, SS / TT / FF | 444.44 ps | 444.40 / 444.48, 444.49 / 444.39, 444.50 / 444.38 ps | 444.48 / 444.40, 444.54 / 444.34, 444.55 / 444.33 ps (1.2's trim table) |
-| flops behind clock gates | none set | 0 of 9,286 | 5,888 of 9,280 (63.4%), 491 gates |
+| clock switch on the final netlist: shortest high / low phase at the mux output, SS / TT / FF | 444.44 ps | 444.40 / 444.48, 444.49 / 444.39, 444.50 / 444.38 ps | 444.51 / **444.37**, 444.55 / **444.33**, 444.58 / **444.30** ps (its own trim table) |
+| flops behind clock gates | none set | 0 of 9,286 | 5,888 of 9,280 (63.4%), 495 gates |
 | cells at synthesis | about 50,000 | 57,118 | 44,884 |
 | die area | 76,500 um2 | 76,459 um2 | 74,057 um2 |
-| utilization (cells and macros) | 48% at the floorplan | 50.1% | 50.4% |
-| setup, mode_a, SS / TT / FF | 0 | +41.0 / +150.0 / +188.6 ps | **-13.2** / +139.5 / +214.6 ps |
-| setup, mode_b, SS / TT / FF | 0 | +86.6 / +185.0 / +241.0 ps | +122.6 / +229.1 / +284.3 ps |
-| hold, mode_a and mode_b, SS / TT / FF | 0 | +20.0 / +10.0 / +3.0 ps | +12.0 / +4.9 / **-1.6** ps |
-| hold, shift, SS / TT / FF | 0 | +10.4 / +10.0 / +3.0 ps | +12.0 / +4.9 / **-1.6** ps |
-| clock insertion from clk_a / clk_b, SS | 350 ps | 322.2 / 321.2 ps | 326.0 / 325.0 ps |
-| clock insertion from clk_a / clk_b, FF | 350 ps | 242.4 / 242.3 ps | 236.8 / 236.8 ps |
-| core skew, SS / FF | 80 ps | 72.2 / 75.8 ps | 65.8 / 63.9 ps |
-| clock-pin slew at TT | 60 ps | 54.1 ps | 53.9 ps |
-| static IR drop, worst rail | 3% | 1.29% | 1.13% |
-| hold cells, port / scan / SRAM input / functional | none set | 2,830: 1,094 / 523 / 183 / 1,030 | 3,958: 1,862 / 845 / 130 / 1,121 |
+| utilization (cells and macros) / SLVT share | 48% at the floorplan / 35% | 50.1% / 21.0% | 50.3% / 19.7% |
+| setup, mode_a, SS / TT / FF | 0 | +41.0 / +150.0 / +188.6 ps | +0.8 / +143.4 / +182.8 ps |
+| setup, mode_b, SS / TT / FF | 0 | +86.6 / +185.0 / +241.0 ps | +111.8 / +173.5 / +182.8 ps |
+| hold, mode_a and mode_b, SS / TT / FF | 0 | +20.0 / +10.0 / +3.0 ps | +22.5 / +11.2 / +1.3 ps |
+| hold, shift, SS / TT / FF | 0 | +10.4 / +10.0 / +3.0 ps | +18.5 / +11.2 / +2.4 ps |
+| clock insertion from clk_a / clk_b, SS | 350 ps | 322.2 / 321.2 ps | 312.7 / 311.5 ps |
+| clock insertion from clk_a / clk_b, FF | 350 ps | 242.4 / 242.3 ps | 219.4 / 219.3 ps |
+| core skew, SS / FF | 80 ps | 72.2 / 75.8 ps | 58.0 / 50.5 ps |
+| clock-pin slew at TT | 60 ps | 54.1 ps | 48.2 ps |
+| static IR drop, worst rail | 3% | 1.29% | 2.12% |
+| hold cells, port / scan / SRAM input / functional | none set | 2,830: 1,094 / 523 / 183 / 1,030 | 2,627: 1,451 / 78 / 176 / 922 |
+
+The first development layout (flow of c2bc244) missed setup by 13.2 ps,
+hold by 1.6 ps and the slew limit; the second build fixed their causes
+(the gate parts' clock nets had no parasitics in the flow's timer, a 96-load
+net, the shift port reference) and ordered the scan chains by leaf, which
+took the scan hold cells from 845 to 78. Its records are in
+`runs/release_1_3.rst`.
 
 Open for 1.3:
 
-- The timing and slew misses above, by a routed ECO round.
-- 1,128 more hold cells than 1.2: 628 more on `eq_data` and 112 on
-  `map_data`, whose port registers lost their hold muxes' delay with the
-  gating, and 322 more on scan paths. Most port cells came in at the shift
-  hold stage, whose port reference stood 12.7 ps ahead of sign-off's until
-  commit c8407a4.
-- The clock mux's trim table from the 1.3 layout, and the trim stage built
-  again from it.
+- Setup in mode_a at SS is met by 0.8 ps, on the `eq_frame[0]` input path
+  to ingest's `slot_free`, which carries a 30 ps hold buffer on the port's
+  stem for a shorter branch; it has no margin for a change of the flow.
+- The rows between the macros' grid halo (1.08 um) and the row cut (0.54
+  um) have no M5 strap over the macros' width. The slew round keeps clock
+  cells out of them; the grid itself is unchanged (IR drop 2.12% with
+  ordinary cells there).
+- 357 more port hold cells than 1.2, the hold muxes' delay that the beat
+  registers lost to the gating.
+- The clock switch on the final netlist (in `signoff/pending`), now 0.07 to
+  0.14 ps short.
 - The uninterrupted clean build of the 1.3 commit, its record run and
   `make release`.
 
@@ -215,9 +224,9 @@ global placement, the flow checks on the placed database in every mode
 (`make goals`) and the floorplan and scan check (`make check-floorplan`). It
 took 20 minutes on a clean clone with an empty HOME (commit 9691ec6).
 Each flow stage has a target of its own (`synth floorplan macros pins pdn taps
-scan place cts hold grt route eco eco-port mux-trim eco-fast final`), saves its
-database under `build/flow/` and reruns when the content of its inputs
-changes.
+scan place cts hold grt route eco eco-port mux-trim eco-fast final`; `eco-fast`
+runs the slew and clock-cell round first), saves its database under
+`build/flow/` and reruns when the content of its inputs changes.
 
 `make signoff` builds every stage to the GDS and runs `signoff run --record`
 in full and the drop maps of both rails. It then runs the own checks four at
