@@ -75,6 +75,10 @@ module cwr
   logic [SLOT_BITS-1:0] accept_base_slot;
   logic                 head_discard;
   logic                 frame_in_done;
+  logic [1:0]           page_accepted;
+  logic [2*SLOT_BITS-1:0] page_base_slots;
+  logic                 early_flush;
+  logic                 early_page;
   logic                 ent_req;
   logic [7:0]           ent_block;
   logic                 ent_gnt;
@@ -233,6 +237,10 @@ module cwr
     .ms_valid(ms_valid),
     .ms_ready(ms_ready),
     .ms(ms),
+    .page_accepted(page_accepted),
+    .page_base_slots(page_base_slots),
+    .early_flush(early_flush),
+    .early_page(early_page),
     .ev_map_framing(ev_map_framing)
   );
 
@@ -278,6 +286,10 @@ module cwr
     .ms_valid(ms_valid),
     .ms_ready(ms_ready),
     .ms(ms),
+    .page_accepted(page_accepted),
+    .page_base_slots(page_base_slots),
+    .early_flush(early_flush),
+    .early_page(early_page),
     .pq_valid(pq_valid),
     .pq_pop(pq_pop),
     .pq_head(pq_head),

@@ -9,6 +9,10 @@ module cwr_context
   input  logic      ms_valid,
   output logic      ms_ready,
   input  minislot_t ms,
+  input  logic [1:0] page_accepted,
+  input  logic [2*SLOT_BITS-1:0] page_base_slots,
+  input  logic      early_flush,
+  input  logic      early_page,
 
   output logic      pq_valid,
   input  logic      pq_pop,
@@ -21,6 +25,8 @@ module cwr_context
 
   typedef struct packed {
     logic frame_end;
+    logic page;
+    logic early;
     logic [3:0] frame;
     logic [3:0] k;
     logic [SLOT_BITS-1:0] base_slot;
@@ -48,12 +54,18 @@ module cwr_context
   logic pop;
   logic [3:0] used;          // queue entries plus minislots in flight
   logic [3:0] used_next;
+  logic hold;                // early record at the context read
+  logic kill_in;
+  logic kill_count;
+  logic kill_sum;
+  logic kill_bits;
+  logic [2:0] killed;
 
   // CREDITS
   // Every accepted minislot holds a queue entry until it is dropped or popped,
   // so the stages behind the input never stall.
   assign pop = pq_pop && pq_valid;
-  assign ms_ready = (used < 4'(QUEUE_DEPTH));
+  assign ms_ready = (used < 4'(QUEUE_DEPTH)) && !hold;
   assign accept = ms_valid && ms_ready;
 
   always_comb begin
@@ -67,6 +79,7 @@ module cwr_context
     if (pop) begin
       used_next = used_next - 4'd1;
     end
+    used_next = used_next - {1'b0, killed};
   end
 
   always_ff @(posedge core_clk) begin
@@ -86,6 +99,8 @@ module cwr_context
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       in_valid <= 1'b0;
+    end else if (hold) begin
+      in_valid <= in_valid && !kill_in;
     end else begin
       in_valid <= accept;
     end
@@ -121,13 +136,26 @@ module cwr_context
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       count_valid <= 1'b0;
+    end else if (hold) begin
+      count_valid <= count_valid && !kill_count;
     end else begin
-      count_valid <= in_valid;
+      count_valid <= in_valid && !kill_in;
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  logic count_clk;
+
+  cwr_icg u_gate_count (
+    .clk(core_clk),
+    .enable(in_valid && !hold),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     count_header.frame_end <= in_ms.frame_end;
+    count_header.page <= in_ms.page;
+    count_header.early <= in_ms.early;
     count_header.frame <= in_ms.frame;
     count_header.k <= in_ms.k;
     count_header.base_slot <= in_ms.base_slot;
@@ -161,12 +189,23 @@ module cwr_context
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       sum_valid <= 1'b0;
+    end else if (hold) begin
+      sum_valid <= sum_valid && !kill_sum;
     end else begin
-      sum_valid <= count_valid;
+      sum_valid <= count_valid && !kill_count;
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  logic sum_clk;
+
+  cwr_icg u_gate_sum (
+    .clk(core_clk),
+    .enable(count_valid && !hold),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     sum_header <= count_header;
     sum_counts <= count_counts;
     sum_cells <= count_cells;
@@ -175,7 +214,7 @@ module cwr_context
   // Codes 0 and 13 to 15 mark the minislot unused
   assign sum_usable = (sum_header.code != 4'd0) && (sum_header.code <= 4'd12);
   assign sum_keep = sum_header.frame_end || (sum_usable && (sum_cells != 7'd0));
-  assign drop = sum_valid && !sum_keep;
+  assign drop = sum_valid && !sum_keep && !hold && !kill_sum;
   assign sum_bits = 10'(sum_cells * sum_header.code);
 
   always_comb begin
@@ -204,19 +243,41 @@ module cwr_context
     if (core_reset) begin
       bits_valid <= 1'b0;
       bits_busy <= 1'b0;
+    end else if (hold) begin
+      bits_valid <= bits_valid && !kill_bits;
+      bits_busy <= bits_busy && !kill_bits;
     end else begin
-      bits_valid <= sum_valid && sum_keep;
-      bits_busy <= sum_valid && sum_keep && !sum_header.frame_end;
+      bits_valid <= sum_valid && sum_keep && !kill_sum;
+      bits_busy <= sum_valid && sum_keep && !kill_sum && !sum_header.frame_end;
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  logic bits_clk;
+
+  cwr_icg u_gate_bits (
+    .clk(core_clk),
+    .enable(sum_valid && !hold),
+    .test_enable(scan_en),
+    .gated_clk(bits_clk)
+  );
+
+  always_ff @(posedge bits_clk) begin
     bits_header <= sum_header;
     bits_counts <= sum_counts;
     bits_cells <= sum_cells;
     bits_bits <= sum_bits;
     bits_size <= sum_size;
   end
+
+  // EARLY RECORDS
+  // Records of a page that ingest has not accepted wait here, ahead of the
+  // context read, and a flush drops them from every stage that holds one.
+  assign hold = bits_valid && bits_header.early && !page_accepted[bits_header.page];
+  assign kill_in = early_flush && in_valid && in_ms.early && (in_ms.page == early_page);
+  assign kill_count = early_flush && count_valid && count_header.early && (count_header.page == early_page);
+  assign kill_sum = early_flush && sum_valid && sum_header.early && (sum_header.page == early_page);
+  assign kill_bits = early_flush && bits_valid && bits_header.early && (bits_header.page == early_page);
+  assign killed = 3'(kill_in) + 3'(kill_count) + 3'(kill_sum) + 3'(kill_bits);
 
   // Both loop constants, a stage ahead of the loop
   assign bits_size_less_bits = bits_size - {4'd0, bits_bits};
@@ -242,13 +303,17 @@ module cwr_context
       prep_valid <= 1'b0;
       prep_busy <= 1'b0;
     end else begin
-      prep_valid <= bits_valid;
-      prep_busy <= bits_busy;
+      prep_valid <= bits_valid && !hold && !kill_bits;
+      prep_busy <= bits_busy && !hold && !kill_bits;
     end
   end
 
+  // An early record takes its base slot here, once its page is accepted
   always_ff @(posedge core_clk) begin
     prep_header <= bits_header;
+    if (bits_header.early) begin
+      prep_header.base_slot <= page_base_slots[SLOT_BITS*bits_header.page +: SLOT_BITS];
+    end
     prep_counts <= bits_counts;
     prep_cells <= bits_cells;
     prep_bits <= bits_bits;
@@ -405,7 +470,7 @@ module cwr_context
     .write_address (out_header.grant),
     .write_data    ({50'd0, out_offset}),
     .read_clk      (core_clk),
-    .read_enable   (bits_busy),
+    .read_enable   (bits_busy && !hold),
     .read_address  (bits_header.grant),
     .read_data     (context_word)
   );

@@ -39,6 +39,10 @@ module cwr_grant_lookup
   output logic                 ms_valid,
   input  logic                 ms_ready,
   output minislot_t            ms,
+  output logic [1:0]           page_accepted,
+  output logic [2*SLOT_BITS-1:0] page_base_slots,
+  output logic                 early_flush,
+  output logic                 early_page,
 
   output logic                 ev_map_framing
 );
@@ -279,16 +283,35 @@ module cwr_grant_lookup
   logic prof_write;
   stream_entry_t fifo_head;
 
+  // EARLY STREAM
+  // The head page streams before ingest accepts it, and the plan pass holds
+  // its records ahead of the context read until the page is accepted. A
+  // discard or a profile write flushes them, and the page streams again.
+  logic prof_pending;
+  logic early_started;
+  logic [1:0] active_candidate;
+  logic [1:0] early_candidate;
+
+  assign prof_pending = prof_wr_req && prof_armed;
+  assign early_started = head_valid && ((stream_busy && (stream_page == head_page)) || page_streamed[head_page]);
+  assign early_flush = early_started && (head_discard || prof_pending);
+  assign early_page = head_page;
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      stream_candidate[p] = (page_state[p] == PAGE_ACTIVE) && !page_streamed[p];
+      page_accepted[p] = (page_state[p] == PAGE_ACTIVE);
+      active_candidate[p] = page_accepted[p] && !page_streamed[p];
+      early_candidate[p] = page_ready[p] && (head_page == 1'(p)) && !page_streamed[p] && !prof_pending && !head_discard;
     end
+    stream_candidate = active_candidate | early_candidate;
   end
+
+  assign page_base_slots = {page_base_slot[1], page_base_slot[0]};
 
   // The stream is always busy on the older of two accepted pages when the
   // newer one is accepted, so at most one page is waiting here.
-  assign stream_start = !stream_busy && (|stream_candidate);
-  assign stream_start_page = stream_candidate[1];
+  assign stream_start = !stream_busy && (|stream_candidate) && !early_flush;
+  assign stream_start_page = (|active_candidate) ? active_candidate[1] : early_candidate[1];
   assign stream_room = ({1'b0, fifo_count} + {1'b0, stream_in_flight}) < 4'(STREAM_DEPTH);
   assign issue_read = stream_busy && !stream_end_issued && stream_room && (stream_block != page_settings[stream_page].blocks);
   assign issue_end = stream_busy && !stream_end_issued && stream_room && (stream_block == page_settings[stream_page].blocks);
@@ -297,7 +320,7 @@ module cwr_grant_lookup
 
   // A profile write goes in only while no page is streaming, so that no frame
   // is planned with a mix of old and new words.
-  assign prof_write = prof_wr_req && prof_armed && !stream_busy && !core_reset;
+  assign prof_write = prof_pending && !stream_busy && !early_started && !core_reset;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -309,7 +332,7 @@ module cwr_grant_lookup
       if (stream_start) begin
         stream_busy <= 1'b1;
         stream_end_issued <= 1'b0;
-      end else if (end_taken) begin
+      end else if (end_taken || early_flush) begin
         stream_busy <= 1'b0;
       end
       if (issue_end) begin
@@ -442,7 +465,7 @@ module cwr_grant_lookup
   stream_entry_t fifo_entry;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (core_reset || early_flush) begin
       read_valid <= 1'b0;
       entry_valid <= 1'b0;
       lookup_valid <= 1'b0;
@@ -528,7 +551,7 @@ module cwr_grant_lookup
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (core_reset || early_flush) begin
       fifo_write_pointer <= '0;
       fifo_read_pointer <= '0;
       fifo_count <= '0;
@@ -549,10 +572,12 @@ module cwr_grant_lookup
 
   assign fifo_head = fifo[fifo_read_pointer];
   assign fifo_settings = page_settings[fifo_head.page];
-  assign ms_valid = (fifo_count != 3'd0);
+  assign ms_valid = (fifo_count != 3'd0) && !early_flush;
 
   always_comb begin
     ms.frame_end = fifo_head.frame_end;
+    ms.page = fifo_head.page;
+    ms.early = !page_accepted[fifo_head.page];
     ms.frame = fifo_settings.frame;
     ms.k = fifo_settings.k;
     ms.base_slot = page_base_slot[fifo_head.page];
@@ -584,8 +609,13 @@ module cwr_grant_lookup
         streamed = page_streamed[p] || (end_taken && (fifo_head.page == 1'(p)));
         page_in_done[p] <= in_done;
         page_streamed[p] <= streamed;
+        if (early_flush && (head_page == 1'(p))) begin
+          page_streamed[p] <= 1'b0;
+        end
         case (page_state[p])
           PAGE_FREE: begin
+            page_in_done[p] <= 1'b0;
+            page_streamed[p] <= 1'b0;
             if (header_beat && header_good && (new_page == 1'(p))) begin
               page_state[p] <= beat_last ? PAGE_READY : PAGE_LOADING;
             end
@@ -608,7 +638,6 @@ module cwr_grant_lookup
               end else if (head_accept) begin
                 page_state[p] <= PAGE_ACTIVE;
                 page_in_done[p] <= 1'b0;
-                page_streamed[p] <= 1'b0;
               end
             end
           end

@@ -27,9 +27,11 @@ package cwr_pkg;
   // One block of the map, handed from grant lookup to the plan pass
   typedef struct packed {
     logic frame_end;            // marker after the frame's last block, other fields unused
+    logic page;
+    logic early;                // streamed before ingest accepted the page
     logic [3:0] frame;
     logic [3:0] k;
-    logic [SLOT_BITS-1:0] base_slot;  // slot of the frame's first symbol
+    logic [SLOT_BITS-1:0] base_slot;  // slot of the frame's first symbol, unset while early
     logic [7:0] block;
     logic [5:0] grant;
     logic [3:0] profile;

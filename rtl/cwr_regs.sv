@@ -48,11 +48,12 @@ module cwr_regs
   localparam logic [31:0] BLOCK_ID = 32'h43575231;
   localparam logic [3:0] K_RESET = 4'(K_MAX);
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     OP_CONFIG,
     OP_STATUS,
     OP_FRAMES,
-    OP_PROFILE
+    OP_PROFILE,
+    OP_CONFIRM
   } op_t;
 
   typedef enum logic [1:0] {
@@ -82,6 +83,7 @@ module cwr_regs
   port_state_t  port_state;
   logic         port_ack;
   logic [31:0]  port_rdata;
+  logic         port_sticky;              // port_rdata carries the core's sticky bits
   logic         port_started;             // the engine has taken the port's operation
   op_t          port_op;
   logic         access;
@@ -98,7 +100,9 @@ module cwr_regs
   logic         copy_pending;
   logic         engine_free;
   logic         start_config;
+  logic         start_confirm;
   logic         start_port;
+  logic         confirm_due;              // the host took sticky bits that the core still holds
   logic         core_held;                // core_rst_n seen on reg_clk
   logic         ack_seen;
   logic         request_was_up;
@@ -116,12 +120,15 @@ module cwr_regs
   logic         enable_copy;
   logic         register_held;            // reg_rst_n seen on core_clk
   logic [3:0]   sticky;
+  logic [3:0]   returned;                 // returned by a snapshot, not yet confirmed
   logic [3:0]   events;
   logic [15:0]  frames;
   logic [15:0]  core_result;              // held with core_ack
   logic         config_load;
   logic         profile_load;
   logic         result_load;
+  logic         status_load;
+  logic         confirm_load;
   logic         frames_load;
 
   // CROSSINGS
@@ -242,7 +249,8 @@ module cwr_regs
   // starts another.
   assign engine_free = (xfer_state == XFER_IDLE) && !ack_seen && !core_held && !config_write;
   assign start_config = engine_free && copy_pending;
-  assign start_port = engine_free && !copy_pending && (port_state == PORT_CORE) && !port_started;
+  assign start_confirm = engine_free && !copy_pending && confirm_due;
+  assign start_port = engine_free && !copy_pending && !confirm_due && (port_state == PORT_CORE) && !port_started;
 
   always_ff @(posedge reg_clk) begin
     if (reg_reset) begin
@@ -256,6 +264,10 @@ module cwr_regs
         XFER_IDLE: begin
           if (start_config) begin
             xfer_op <= OP_CONFIG;
+            xfer_req <= 1'b1;
+            xfer_state <= XFER_REQ;
+          end else if (start_confirm) begin
+            xfer_op <= OP_CONFIRM;
             xfer_req <= 1'b1;
             xfer_state <= XFER_REQ;
           end else if (start_port) begin
@@ -296,6 +308,22 @@ module cwr_regs
     end
   end
 
+  // STATUS CONFIRMATION
+  // The host has the core's sticky bits at the first edge that finds reg_ack
+  // high with them. The flag outlives a register reset, or bits already taken
+  // would be reported again, and a confirmation repeated after such a reset
+  // clears nothing new, because no STATUS read reaches the core while the flag
+  // is set.
+  always_ff @(posedge reg_clk) begin
+    if (core_held) begin
+      confirm_due <= 1'b0;
+    end else if (reg_ack && port_sticky) begin
+      confirm_due <= 1'b1;
+    end else if ((xfer_state == XFER_REQ) && ack_seen && (xfer_op == OP_CONFIRM)) begin
+      confirm_due <= 1'b0;
+    end
+  end
+
   // A core in reset gets a full copy once it leaves, as does a new
   // register domain after its own reset.
   always_ff @(posedge reg_clk) begin
@@ -312,6 +340,7 @@ module cwr_regs
       port_state <= PORT_IDLE;
       port_ack <= 1'b0;
       port_rdata <= '0;
+      port_sticky <= 1'b0;
       port_started <= 1'b0;
       profile_lost <= 1'b0;
     end else begin
@@ -359,17 +388,23 @@ module cwr_regs
             end
           end
         end
+        // A host drops reg_req before the acknowledge only to reset the port,
+        // and the reset reaches the port up to two edges later. The access
+        // then ends without an acknowledge, so reg_ack never rises without a
+        // request and a STATUS value is never shown to a host that left.
         PORT_COPY: begin
           if (core_held || (xfer_done && (xfer_op == OP_CONFIG))) begin
-            port_state <= PORT_ACK;
-            port_ack <= 1'b1;
+            port_state <= reg_req ? PORT_ACK : PORT_IDLE;
+            port_ack <= reg_req;
           end
         end
         PORT_CORE: begin
           if (start_port) begin
             port_started <= 1'b1;
           end
-          if (xfer_done && port_started) begin
+          if (xfer_done && port_started && !reg_req) begin
+            port_state <= PORT_IDLE;
+          end else if (xfer_done && port_started) begin
             if (xfer_op == OP_PROFILE) begin
               prof_addr <= prof_addr + 8'd1;
               if (!xfer_ok) begin
@@ -378,6 +413,7 @@ module cwr_regs
             end else if (xfer_op == OP_STATUS) begin
               if (xfer_ok) begin
                 port_rdata <= {22'd0, profile_lost, 5'd0, xfer_result[3:0]};
+                port_sticky <= 1'b1;
                 profile_lost <= 1'b0;
               end else begin
                 port_rdata <= 32'h0000_0100;
@@ -390,6 +426,7 @@ module cwr_regs
           end
         end
         default: begin
+          port_sticky <= 1'b0;
           if (!reg_req) begin
             port_ack <= 1'b0;
             port_rdata <= '0;
@@ -502,16 +539,26 @@ module cwr_regs
 
   // STATUS AND FRAME COUNT
   // Events of the cycle that takes a STATUS snapshot stay sticky for the
-  // next read, so none is lost or reported twice.
+  // next read, so none is lost or reported twice. The bits that a snapshot
+  // returns are kept and returned again by every later snapshot until the
+  // register domain confirms that the host took them, because a register
+  // reset can drop the value on its way to the port.
   assign events = {ev_no_first, ev_frame_dropped, ev_map_framing, ev_eq_framing};
+  assign status_load = core_start && (xfer_op == OP_STATUS);
+  assign confirm_load = core_start && (xfer_op == OP_CONFIRM);
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       sticky <= '0;
-    end else if (core_start && (xfer_op == OP_STATUS)) begin
+      returned <= '0;
+    end else if (status_load) begin
       sticky <= events;
+      returned <= returned | sticky;
     end else begin
       sticky <= sticky | events;
+      if (confirm_load) begin
+        returned <= '0;
+      end
     end
   end
 
@@ -549,7 +596,7 @@ module cwr_regs
 
   always_ff @(posedge result_clk) begin
     if (xfer_op == OP_STATUS) begin
-      core_result <= {12'd0, sticky};
+      core_result <= {12'd0, returned | sticky};
     end else begin
       core_result <= frames;
     end
