@@ -96,14 +96,15 @@ set_input_delay {*}$register -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$register -min 0 -add_delay [get_ports scan_en]
 
 # ASYNCHRONOUS INPUTS
-# core_rst_n enters reset synchronizers on the core, decoder and register clocks, and dec_rst_n and reg_rst_n
-# one each. Each is bounded by the shortest period it meets and has no hold check, so that every first stage
+# core_rst_n enters reset synchronizers on the core, decoder and register clocks, dec_rst_n one on the decoder
+# clock, and reg_rst_n one on the register clock and one on the core clock (the core's view of a register
+# reset). Each is bounded by the shortest period it meets and has no hold check, so that every first stage
 # sees an edge within one of its cycles, as the minimum reset lengths assume.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 888.88
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports dec_rst_n] 1000
 set_false_path -hold -from [get_ports dec_rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 10000
+set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 888.88
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # clk_sel enters the select synchronizers of both legs, and clk_rst_n clears their reset synchronizers. Both are
