@@ -175,10 +175,13 @@ these levels:
 * A source is stopped only while it is low.
 * ``clk_a`` and ``clk_b`` run or are low while ``clk_rst_n`` is asserted.
 * Both ``clk_a`` and ``clk_b`` run from a move of ``clk_sel`` until the new
-  leg has started, because each leg's select flops and latch run on the
-  leg's own clock. A switch away from a stopped source never ends. The core
-  clock is then recovered with ``core_rst_n`` followed by ``clk_rst_n``, as
-  the interface specification describes.
+  leg has started, except in the recovery below, because each leg's select
+  flops and latch run on the leg's own clock. A switch away from a stopped
+  source never ends. A core clock lost with its source is recovered by
+  setting ``clk_sel`` to the other source and then applying ``core_rst_n``
+  and ``clk_rst_n``, as the interface specification describes. The core
+  clock starts from the selected source on the fifth or sixth rising edge
+  after ``clk_rst_n`` rises.
 
 Clock switch
 ~~~~~~~~~~~~

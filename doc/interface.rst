@@ -250,7 +250,8 @@ whose ``eq_sos``, ``eq_eos`` or ``eq_sof`` disagrees with the count sets
 frame is open, beats without ``eq_sof`` are taken and dropped, and each such
 run of beats sets ``STATUS.eq_framing`` once.
 
-A beat with ``eq_sof`` is always taken. Ingest then matches it against the
+A beat with ``eq_sof`` that arrives while no frame is open is always
+taken. Ingest then matches it against the
 oldest loaded page, with ``eq_ready`` low until the match is resolved:
 
 * no page is loaded: the beat waits until one is;
@@ -337,7 +338,10 @@ is open and that lack ``map_first`` are taken and dropped, and set
 ``STATUS.map_framing`` once a run. A header inside an open page sets
 ``STATUS.map_framing`` and starts a new page in place of the open one. A
 header whose ``blocks`` is 0 or above 238 sets ``STATUS.map_framing`` and is
-dropped with the beats that follow it up to the next header.
+dropped, and the beats that follow it up to the next header are a stray run,
+which sets ``STATUS.map_framing`` again. Entry beats beyond ``ceil(B / 2)``
+are written on into the page memory, which holds 256 entries and wraps, so
+from the 129th entry beat they overwrite the page's first entries.
 
 An entry beat fills two words of a single-port page memory, so ``map_ready``
 falls for one cycle after each entry beat. The map bus therefore carries one
@@ -454,7 +458,8 @@ reset empties the output FIFO (see "Resets").
        bits (1 to 768); 0 without ``end``
    * - 55:42
      - ``owed``
-     - ``r`` after the minislot (bits owed to the open codeword)
+     - ``r`` after the minislot, as the context rules give it, also with
+       ``last``
    * - 57:56
      - ``size``
      - ``CWSIZE`` code of the minislot's profile
@@ -480,9 +485,10 @@ Latency and throughput
 With ``dec_ready`` high and the drain idle, the first cell beat of a frame is
 on ``dec_data`` at most 16 core cycles after the core edge that takes the
 frame's last beat, in mode A and in mode B. The drain sends one beat a core
-cycle when the decoder keeps up. A frame of ``M`` minislots therefore takes at
-most ``M + sum(ceil(cells / 4))`` core cycles, one for each descriptor and
-cell beat, plus one per frame. A full frame (``K = 8``, ``B = 238``, every
+cycle when the decoder keeps up. A frame therefore takes at most
+``1 + ceil(cells / 4)`` core cycles for each minislot that it sends and 1.5
+for each skipped minislot between its first and last sent ones, plus one per
+frame. A full frame (``K = 8``, ``B = 238``, every
 cell a data cell) takes at most 4,180 core cycles from its first beat on
 ``dec_data`` to its last in mode B.
 
@@ -494,7 +500,8 @@ An access is a four-phase handshake on ``reg_clk``. The host sets
 must hold until ``reg_ack`` rises. The block completes the access and raises
 ``reg_ack``, with ``reg_rdata`` valid for a read. The host then drops
 ``reg_req``, and the block drops ``reg_ack``. ``reg_rdata`` is 0 while
-``reg_ack`` is low. ``reg_ack`` is low while the register port is in reset.
+``reg_ack`` is low. ``reg_ack`` is low while the register port is in reset,
+and it rises only at an edge where ``reg_req`` is high.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -540,8 +547,9 @@ must hold until ``reg_ack`` rises. The block completes the access and raises
      - RW
      - 0
      - A write stores ``{reg_wdata, PROF_LO}`` in profile table word
-       ``PROF_ADDR``, then increments ``PROF_ADDR`` (wrapping at 256). A
-       read returns the last value written.
+       ``PROF_ADDR``, then increments ``PROF_ADDR`` (wrapping at 256),
+       also when the write is dropped. A read returns the last value
+       written.
    * - 0x10
      - ``STATUS``
      - RC
@@ -555,7 +563,7 @@ must hold until ``reg_ack`` rises. The block completes the access and raises
      - RO
      - 0
      - bits 15:0: frames whose last minislot has been read from the frame store since the core reset,
-       wrapping
+       a frame with no minislot sent included, wrapping
    * - 0x3F
      - ``ID``
      - RO
@@ -567,7 +575,9 @@ must hold until ``reg_ack`` rises. The block completes the access and raises
      - 0
      - reads return 0, writes are acknowledged and ignored
 
-The profile table (16 profiles of 16 words) has no reset and cannot be read.
+Bits that no field names read as 0 and ignore writes, and writes to
+``STATUS``, ``FRAMES`` and ``ID`` are acknowledged and ignored. The profile
+table (16 profiles of 16 words) has no reset and cannot be read.
 
 Register accesses and the core
 ------------------------------
@@ -575,8 +585,12 @@ Register accesses and the core
 ``CTRL``, ``CWSIZE`` and the ``PILOT`` registers are held in the register
 domain and copied to the core. A write to one of them is acknowledged after
 the core holds the new value. A ``STATUS`` or ``FRAMES`` read is acknowledged
-after the core has returned the value, and the sticky bits it returns are
-cleared in the same step, so an event is reported once.
+after the core has returned the value. The sticky bits that a ``STATUS`` read
+returns are cleared once ``reg_ack`` has been high with them at a rising edge
+of ``reg_clk``, so each event is reported by exactly one read. A read that
+``reg_rst_n`` ends before then leaves them set, and the next read returns
+them. A host that drops ``reg_req`` with ``reg_rst_n`` must therefore take a
+``reg_ack`` that it sees at the next edge as a completed read.
 
 A profile table write is applied between the plan passes of two frames. Each
 frame is planned with the table as it stood before a write or after it, never
@@ -585,7 +599,9 @@ with a mix. The write is acknowledged once applied.
 While the core is in reset, accesses complete in the register domain alone:
 writes to ``CTRL``, ``CWSIZE`` and ``PILOT`` update the register domain's
 copy, a ``PROF_HI`` write is dropped and sets ``STATUS.profile_lost``, and
-``STATUS`` and ``FRAMES`` read as 0 except ``STATUS.core_reset``. When the
+``STATUS`` and ``FRAMES`` read as 0 except ``STATUS.core_reset``. A
+``PROF_HI`` write whose access a core reset cuts also sets
+``STATUS.profile_lost``, whether or not it reached the table. When the
 core leaves reset it takes a full copy of the configuration before it raises
 ``eq_ready`` or ``map_ready``.
 
@@ -670,14 +686,16 @@ No pulse at the mux output is shorter than half a ``clk_a`` period, even when
 moves, because port timing follows the selected clock.
 
 Both ``clk_a`` and ``clk_b`` must run from a move of ``clk_sel`` until the
-new leg has started. A switch away from a stopped source never completes.
-With ``clk_a`` stopped low and ``clk_sel`` moved to 1, for example, leg A's
-select stages stay on, leg B waits for them, and the core clock stays low. A
+new leg has started, except in the recovery below. A switch away from a
+stopped source never completes. With ``clk_a`` stopped low and ``clk_sel``
+moved to 1, for example, leg A's select stages stay on, leg B waits for them,
+and the core clock stays low. A
 switch to a stopped source leaves the core clock stopped in the same way. A
-core clock lost with its source is recovered with ``core_rst_n`` and then
-``clk_rst_n``, as in the reset table. The stopped leg stays held by its own
-reset synchronizer, and the core clock starts from the other source on the
-fifth or sixth rising edge after ``clk_rst_n`` rises.
+core clock lost with its source is recovered by setting ``clk_sel`` to the
+other source and then applying ``core_rst_n`` and ``clk_rst_n`` as in the
+reset table. The stopped leg stays held by its own reset synchronizer, and the
+core clock starts from the selected source on the fifth or sixth rising edge
+after ``clk_rst_n`` rises.
 
 The clock sources must keep these levels, because each core leg holds its
 enable in a latch that is open only while its clock is low:

@@ -38,11 +38,16 @@ frame settings (``CTRL.k``, ``CWSIZE`` and the pilot patterns). Ingest, the
 plan pass and the drain use that copy for the whole frame, and a register write
 during traffic takes effect only from a later page.
 
-Once ingest has matched a page to its frame's first beat, the plan pass walks
-the page one minislot a cycle. It works out each minislot's data cells and
-bits, updates the grant's codeword context and puts the result into an
-eight-entry plan queue. The plan pass runs while the frame arrives and has
-filled the queue by the last beat.
+The plan pass walks the oldest loaded page ahead of its frame. It works out
+each minislot's data cells and bits, and holds the page's first records ahead
+of the context read until ingest has matched the page to its frame's first
+beat. It then updates each grant's codeword context and puts the result into
+an eight-entry plan queue. When the page completed well ahead, the first
+entry is in the queue five cycles after the frame's first beat is taken,
+before a frame of six beats is written, so the drain waits for the frame and
+not for the plan. A page that completes as its frame arrives leaves the plan
+about five cycles behind a frame of six beats, and such a frame reaches the
+latency bound in mode A.
 
 When the frame's last beat has been written, the drain takes the queue entries
 in block order. For each minislot it reads the block from all ``K`` slots at
@@ -116,7 +121,8 @@ and the latency derivation under "Sizes and margins" adds them up.
    * - grant lookup
      - request, page read, output register (entries); page read, profile
        read, record (stream)
-     - entry 2 cycles after a granted request, one stream record a cycle
+     - entry 2 cycles after a granted request, four stream records in six
+       cycles
    * - plan pass
      - counts and bits, context read, loop, queue write
      - one minislot a cycle
@@ -167,15 +173,22 @@ or discards it. A page is freed when its frame's last beat has passed ingest
 and the plan pass has taken the page's end record, or at once when ingest
 discards it.
 
-For each accepted page in order, after the previous page's end record has been
+For each page in load order, after the previous page's end record has been
 taken, lookup streams one record per block to the plan pass and then an end
-record. A block's record holds its entry, its profile code (nibble
-``block[3:0]`` of profile table word ``{profile, block[7:4]}``), the 64-bit
-pilot mask of its pattern, the codeword size code of its profile and the
-frame's base slot. Profile table writes from the register port wait for the
-gap between two pages' streams, to avoid planning a frame with a mix of old
-and new words. A write waits at most for the plan pass in progress, which can
-last until that frame has drained.
+record. An accepted page goes first, and otherwise the oldest page streams
+before ingest accepts it. Lookup takes a new record only while the records in
+its pipeline and its four-entry FIFO number fewer than four, so it streams
+four records in six cycles. A block's record holds its entry, its profile code
+(nibble ``block[3:0]`` of profile table word ``{profile, block[7:4]}``), the
+64-bit pilot mask of its pattern, the codeword size code of its profile and
+the frame's base slot, which a record streamed ahead of the match takes in the
+plan pass. Profile table writes from the register port wait for the gap
+between two pages' streams, to avoid planning a frame with a mix of old and
+new words. A write waits at most for the plan pass in progress, which can
+last until that frame has drained. A page streamed ahead of its frame does not
+hold a write back. The write flushes that page's records from lookup and the
+plan pass, is applied, and the page streams again. A discard flushes them in
+the same way.
 
 Plan pass and the context loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -215,18 +228,24 @@ The loop must close in one cycle because consecutive minislots of one grant
 depend on each other through ``r``, and a whole frame can belong to one grant.
 The plan pass rate is then one minislot per loop length. The drain can take an
 entry every two cycles (a one-cell minislot is a descriptor and one cell beat),
-and each dropped minislot costs the plan pass a cycle without an entry. A
-two-cycle loop would starve the drain on such frames.
+and each dropped minislot costs the plan pass one and a half cycles of the
+stream without an entry. A two-cycle loop would starve the drain on such
+frames.
 
 Plan queue
 ~~~~~~~~~~
 
 The plan queue holds eight entries (``plan_t``). The plan pass takes a record
 from lookup only while the queue has room for everything already in flight,
-so no stage inside it stalls. The refill path, from a pop back through the
-lookup stream and the plan pass to a new entry, is about seven cycles. At the
-drain's fastest rate of one entry every two cycles, four entries cover that
-path, and the other four hide a run of about eight dropped minislots. The end
+so no stage from the context read on stalls. A record of a page that ingest
+has not accepted yet waits in the stage that issues the context read, with
+the three stages behind it. It goes on in the cycle after the page is accepted
+and takes the frame's base slot there. A flush drops the page's records from
+those four stages and returns their credits. The refill path, from a pop back
+through the lookup stream and the plan pass to a new entry, is about seven
+cycles. At the drain's fastest rate of one entry every two cycles, four
+entries cover that path, and the other four hide a run of about five dropped
+minislots. The end
 record of a frame passes through the queue as an entry with ``frame_end``
 set.
 
@@ -301,6 +320,14 @@ four-phase request and acknowledge, each direction through ``cwr_sync``, with
 the data held by the sender while the request is high. After a core reset the
 core takes a full copy of the configuration before ingest or the map port
 raise their ready.
+
+The core keeps the sticky bits that a ``STATUS`` read returned and returns
+them again with every later read until the register side confirms, by one
+more transfer after ``reg_ack`` was high with them, that the host took them.
+The flag that calls for the confirmation is cleared only by that transfer or
+a core reset, so it outlives a register reset, and no ``STATUS`` read starts
+while it is set. The access that follows a ``STATUS`` read therefore waits for
+the confirmation, about 50 ns.
 
 Memories
 --------
@@ -497,7 +524,8 @@ these:
   stages on and the new leg waits for them, and a stopped new source never
   sets its own stages. Either way the core clock stays stopped.
 * ``clk_rst_n`` brings the core clock back when a source has stopped low,
-  because the stopped leg's reset synchronizer then holds its select flops
+  once ``clk_sel`` selects the running source, because the stopped leg's
+  reset synchronizer then holds its select flops
   off and the other leg starts alone.
 * In function a source parked high keeps its latch closed, so its enable and
   the high level at the merge output stay until the source falls.
@@ -570,7 +598,7 @@ synchronizers are not, since the legs are off in test mode.
        until both sides are out of reset and the next descriptor is due.
    * - ``reg_rst_n``
      - all registers, the access in progress
-     - none
+     - core, whose synchronizer ends the core side of the access in progress
      - The core keeps its frames, pages and contexts, and takes the reset
        configuration as a normal write afterwards. ``CTRL.enable`` is then 0,
        so ``eq_ready`` and ``map_ready`` stay low until the host enables the
@@ -927,6 +955,8 @@ Latency to the decoder port
 
 The latency runs from the core edge that takes a frame's last beat to its
 first cell beat on ``dec_data``, with ``dec_ready`` high and the drain idle.
+The table assumes that the first plan queue entry is there when the frame is
+written, which holds when the page completed well ahead (see "Plan queue").
 On the core side the worst case is a frame whose first minislot needs the
 block that was written last:
 
