@@ -1022,6 +1022,10 @@ descriptor costs nothing.
      - 4.0 cycles
 
 The testbench prints each latency it measures as ``FIGURE latency_cycles N``.
+The ``frame_b`` run also sends short frames (``K`` = 6 to 8, ``B`` = 1 to 16)
+in both modes, each held until the drain is idle, and fails any frame above
+16 cycles. The bench sees only the ports, so the write into the FIFO, which
+comes earlier, is bounded with it.
 
 Drain of a full frame
 ~~~~~~~~~~~~~~~~~~~~~

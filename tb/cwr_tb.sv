@@ -33,6 +33,11 @@ module cwr_tb;
   localparam int P_CUT_GOOD_HI = 20;
   localparam int P_CUT_RELEASE_PS = 21;
   localparam int P_CUT_STEP_PS = 22;
+  localparam int P_STATUS_TRIALS = 23;
+  localparam int P_STATUS_STEP_PS = 24;
+  localparam int P_STATUS_FRAME = 25;
+  localparam int P_STATUS_TOKEN = 26;
+  localparam int PARAM_WORDS = 32;
 
   // REGISTER OPERATIONS
   localparam int OP_END = 0;
@@ -43,6 +48,7 @@ module cwr_tb;
   localparam int OP_WAIT_NS = 5;
   localparam int OP_WAIT_END = 6;
   localparam int OP_READ_FRAMES = 7;
+  localparam int OP_SELECT = 8;
   localparam int FLAG_REPLAY = 1;
   localparam int FLAG_SWITCH = 2;
 
@@ -67,6 +73,11 @@ module cwr_tb;
 
   localparam int FIGURE_LATENCY = 1;
   localparam int FIGURE_DRAIN = 2;
+  localparam int FIGURE_BOUND = 4;
+
+  localparam int LATENCY_MAX = 16;                // core cycles, last equalizer beat to first cell beat
+  localparam logic [31:0] CORE_STICKY = 32'h0F;   // STATUS bits kept in the core
+  localparam logic [31:0] PROFILE_LOST = 32'h200;
 
   // REGISTER ADDRESSES
   localparam logic [5:0] CTRL = 6'h00;
@@ -218,7 +229,7 @@ module cwr_tb;
   // CASE DATA
   string test_name = "workload";
   string case_dir;
-  logic [31:0] params [0:23];
+  logic [31:0] params [0:PARAM_WORDS-1];
   logic [127:0] reg_ops [0:REG_OPS_MAX-1];
   logic [127:0] map_mem [0:MAP_BEATS_MAX-1];
   logic [319:0] eq_mem [0:EQ_BEATS_MAX-1];
@@ -242,6 +253,9 @@ module cwr_tb;
   bit last_taken [0:FRAMES_MAX-1];
   realtime last_time [0:FRAMES_MAX-1];
   bit idle_at_last [0:FRAMES_MAX-1];
+  bit mode_at_last [0:FRAMES_MAX-1];                 // clk_sel when the last beat was taken
+  int beats_taken [0:FRAMES_MAX-1];
+  bit latency_measured [0:FRAMES_MAX-1];
   realtime page_done_time [0:FRAMES_MAX-1];
   realtime page_reset_gap [0:FRAMES_MAX-1];          // page taken this long after a register reset
   realtime first_appear [0:FRAMES_MAX-1];
@@ -335,6 +349,14 @@ module cwr_tb;
     return int'(frame_mem[f][75:72]);
   endfunction
 
+  function automatic bit frame_idle_due(input int f);
+    return frame_mem[f][78];
+  endfunction
+
+  function automatic int frame_symbols(input int f);
+    return int'(exp_mem[frame_start(f, 0)][65:62]);
+  endfunction
+
   function automatic bit frame_empty(input int f);
     return frame_dropped(f) || frame_length(f, 0) == 0;
   endfunction
@@ -352,6 +374,10 @@ module cwr_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     case_dir = {"tests/cases/", test_name, "/"};
+
+    // A case leaves out the last parameter words while they are 0
+    for (int i = 0; i < PARAM_WORDS; i++)
+      params[i] = '0;
     $readmemh({case_dir, "params.hex"}, params);
     reg_op_count = params[P_REG_OPS];
     map_count = params[P_MAP_BEATS];
@@ -378,6 +404,9 @@ module cwr_tb;
       sof_tag[f] = -3;
       last_taken[f] = 1'b0;
       idle_at_last[f] = 1'b0;
+      mode_at_last[f] = 1'b0;
+      beats_taken[f] = 0;
+      latency_measured[f] = 1'b0;
       page_done_time[f] = 0.0;
       page_reset_gap[f] = -1.0;
     end
@@ -568,6 +597,20 @@ module cwr_tb;
     return count;
   endfunction
 
+  // Traffic is paused while clk_sel moves, and nothing is offered until the mux has changed legs.
+  task automatic select_clock(input bit value);
+    wait (!eq_valid && !map_valid);
+    to_odd_picosecond();
+    clk_sel = value;
+    core_period = 2.0 * (clk_sel ? half_b_ps : half_a_ps) / 1000.0;
+    $display("%0.3f ns: clk_sel moved to %0d (mode %s)", $realtime, value, value ? "B" : "A");
+    repeat (100) begin
+      #1.0;
+      if (eq_valid || map_valid)
+        fail("a beat was offered within 100 ns of a clk_sel move; the case must hold its traffic until the mux has changed legs");
+    end
+  endtask
+
   // REGISTER SEQUENCER
   initial begin
     logic [127:0] op;
@@ -605,6 +648,7 @@ module cwr_tb;
         OP_WAIT_FRAMES: wait (frame_ptr >= int'(op[95:64]));
         OP_WAIT_NS: #(op[95:64] * 1.0);
         OP_WAIT_END: wait (frame_ptr >= frame_count && scenario_done);
+        OP_SELECT: select_clock(op[64]);
         default: fail($sformatf("register operation %0d has an unknown code", i));
       endcase
       ops_done = i + 1;
@@ -721,6 +765,8 @@ module cwr_tb;
         #DRIVE;
       end
       last_progress = $realtime;
+      if (frame != NO_FRAME)
+        beats_taken[frame]++;
       if (frame != NO_FRAME && frame != previous) begin
         sof_tag[frame] = beat_tag();
         if (trace)
@@ -730,6 +776,7 @@ module cwr_tb;
         last_taken[frame] = 1'b1;
         last_time[frame] = $realtime;
         idle_at_last[frame] = frame_ptr == frame && position == 0;
+        mode_at_last[frame] = clk_sel;
       end
       previous = frame;
       #DRIVE;
@@ -950,8 +997,14 @@ module cwr_tb;
       $display("frame index %0d: first cell beat %0d core cycles after its last equalizer beat",
                frame_ptr, latency);
       latency_count++;
+      latency_measured[frame_ptr] = 1'b1;
       if (latency > latency_max)
         latency_max = latency;
+      if ((params[P_FIGURES] & FIGURE_BOUND) != 0 && latency > LATENCY_MAX)
+        fail($sformatf("latency: frame index %0d (frame %0d, mode %s, K %0d, B %0d): the first cell beat is on dec_data %0.2f core cycles after the edge that took the frame's last equalizer beat, more than %0d",
+                       frame_ptr, frame_number(frame_ptr), mode_at_last[frame_ptr] ? "B" : "A",
+                       frame_symbols(frame_ptr), beats_taken[frame_ptr] / frame_symbols(frame_ptr),
+                       (shown - last_time[frame_ptr]) / core_period, LATENCY_MAX));
     end
 
     position++;
@@ -1229,6 +1282,8 @@ module cwr_tb;
     end
     if (params[P_CUT_TRIALS] > 0)
       scenario_profile_cut();
+    if (params[P_STATUS_TRIALS] > 0)
+      scenario_status_cut();
   endtask
 
   // The trial frame's last beat is held, so its plan pass, and a PROF_HI write of a wrong word
@@ -1360,6 +1415,143 @@ module cwr_tb;
     tokens = 1 << 30;
   endtask
 
+  // A register port reset cuts a STATUS read, later by status_step_ps in each trial, in mode A and
+  // then in mode B. Every core-kept event must be reported once over the cut read and the two
+  // reads after the reset, while profile_lost returns to 0 with the register domain. The trials
+  // start once every earlier frame has been checked, and each one releases its own frame with a
+  // token.
+  task automatic scenario_status_cut();
+    int first_frame;
+    int per_mode;
+    int offset_ps;
+    bit ended;
+    bit completed;
+    logic [31:0] cut_value;
+    logic [31:0] second;
+    logic [31:0] third;
+    logic [31:0] reported;
+    string cut_text;
+
+    first_frame = params[P_STATUS_FRAME];
+    wait (frame_ptr >= first_frame);
+    per_mode = params[P_STATUS_TRIALS];
+
+    for (int trial = 0; trial < 2 * per_mode; trial++) begin
+      if (trial == per_mode)
+        select_clock(!clk_sel);
+
+      // PROF_HI write during a core reset
+      to_odd_picosecond();
+      core_rst_n = 1'b0;
+      resets_applied++;
+      #60.0;
+      lock_port();
+      reg_write_locked(PROF_ADDR, 32'hF0, ended);
+      reg_write_locked(PROF_LO, 32'h0, ended);
+      reg_write_locked(PROF_HI, 32'h0, ended);
+      unlock_port();
+      to_odd_picosecond();
+      core_rst_n = 1'b1;
+      after_release(1'b0);
+
+      // Core events
+      tokens = params[P_STATUS_TOKEN] + trial + 1;
+      wait (frame_ptr > first_frame + trial);
+      #20.0;
+
+      // Cut read
+      offset_ps = (trial % per_mode) * params[P_STATUS_STEP_PS];
+      lock_port();
+      status_cut_read(offset_ps, completed, cut_value);
+      reg_lock = 1'b0;
+      after_release(1'b1);
+      lock_port();
+      reg_access(1'b0, STATUS, 32'h0, second, ended);
+      reg_access(1'b0, STATUS, 32'h0, third, ended);
+      reg_check_locked(FRAMES, frames_since_core_reset(), 32'hFFFF,
+                       "FRAMES is kept in the core through a register port reset");
+      unlock_port();
+
+      cut_text = completed ? $sformatf("acknowledged with 0x%08h before the cut", cut_value)
+                           : "not acknowledged before the cut";
+      $display("%0.3f ns: STATUS read in mode %s cut %0d ps after reg_req rose, %s; reads after the reset 0x%08h 0x%08h",
+               $realtime, clk_sel ? "B" : "A", offset_ps + 1, cut_text, second, third);
+      for (int bit_index = 0; bit_index < 4; bit_index++) begin
+        int count;
+        count = int'(completed && cut_value[bit_index]) + int'(second[bit_index]) + int'(third[bit_index]);
+        if (count != 1)
+          fail($sformatf("register port: STATUS bit %0d (%s) reported %0d times, expected once: mode %s, reg_rst_n fell %0d ps after reg_req rose for a STATUS read, which was %s, and the reads after the reset returned 0x%08h and 0x%08h",
+                         bit_index, status_name(bit_index), count, clk_sel ? "B" : "A", offset_ps + 1, cut_text,
+                         second, third));
+      end
+      if (completed && (cut_value & PROFILE_LOST) == 0)
+        fail($sformatf("register port: STATUS read 0x%08h before the cut, without profile_lost from the PROF_HI write during the core reset (mode %s, cut %0d ps after the request)",
+                       cut_value, clk_sel ? "B" : "A", offset_ps + 1));
+      reported = (completed ? cut_value : 32'h0) | second | third;
+      if (((second | third) & PROFILE_LOST) != 0)
+        fail($sformatf("register port: STATUS.profile_lost read after a register port reset (0x%08h, 0x%08h); the reset returns it to 0 (mode %s, cut %0d ps after the request)",
+                       second, third, clk_sel ? "B" : "A", offset_ps + 1));
+      if ((reported & ~(CORE_STICKY | PROFILE_LOST)) != 0)
+        fail($sformatf("register port: STATUS reads 0x%08h, 0x%08h and 0x%08h set bits other than the sticky ones while the core runs (mode %s, cut %0d ps after the request)",
+                       completed ? cut_value : 32'h0, second, third, clk_sel ? "B" : "A", offset_ps + 1));
+    end
+  endtask
+
+  // The read counts as done when reg_ack rose at an edge before reg_rst_n fell, since the port then
+  // showed the acknowledge and its data while reg_req was high. The reset synchronizer keeps both
+  // on the port for the first edge after the cut, where the host still samples them.
+  task automatic status_cut_read(input int offset_ps, output bit completed, output logic [31:0] value);
+    realtime cut_time;
+    realtime edge_before;
+    bit cut_done;
+    completed = 1'b0;
+    value = '0;
+    cut_done = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = STATUS;
+    reg_wdata = '0;
+    reg_req = 1'b1;
+    cut_time = $realtime + (offset_ps + 1) / 1000.0;
+    edge_before = $realtime - DRIVE;
+    fork
+      begin
+        #((offset_ps + 1) / 1000.0);
+        reg_rst_n = 1'b0;
+        reg_req = 1'b0;
+        resets_applied++;
+        #(RESET_MIN_PS / 1000.0);
+        reg_rst_n = 1'b1;
+        cut_done = 1'b1;
+      end
+    join_none
+    forever begin
+      @(posedge reg_clk);
+      if (reg_ack) begin
+        completed = edge_before < cut_time;
+        value = reg_rdata;
+        if (reg_rst_n) begin
+          #DRIVE;
+          reg_req = 1'b0;
+        end
+        break;
+      end
+      if (!reg_rst_n)
+        break;
+      edge_before = $realtime;
+    end
+    last_progress = $realtime;
+    wait (cut_done);
+  endtask
+
+  function automatic string status_name(input int bit_index);
+    case (bit_index)
+      0: return "eq_framing";
+      1: return "map_framing";
+      2: return "frame_dropped";
+      default: return "no_first";
+    endcase
+  endfunction
+
   initial begin
     wait (loaded);
     wait (core_rst_n);
@@ -1390,6 +1582,10 @@ module cwr_tb;
     if ((params[P_FIGURES] & FIGURE_LATENCY) != 0) begin
       if (latency_count == 0)
         fail("no frame was sent with the drain idle, so the latency was not measured");
+      for (int f = 0; f < frame_count; f++)
+        if (frame_idle_due(f) && !latency_measured[f])
+          fail($sformatf("latency: frame index %0d was held until every earlier frame had left, yet the checker had not seen the earlier frames in full when its last beat was taken, so its latency was not measured",
+                         f));
       $display("FIGURE latency_cycles %0d", latency_max);
     end
     if ((params[P_FIGURES] & FIGURE_DRAIN) != 0) begin

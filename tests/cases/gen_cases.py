@@ -22,6 +22,7 @@ OP_WAIT_FRAMES = 4
 OP_WAIT_NS = 5
 OP_WAIT_END = 6
 OP_READ_FRAMES = 7
+OP_SELECT = 8       # clk_sel moves to the data value with traffic paused
 
 FLAG_REPLAY = 1     # written again by the bench after a register port reset
 FLAG_SWITCH = 2     # the profile write whose old and new tables give the two variants
@@ -37,7 +38,9 @@ PARAMS = ("reg_ops", "map_beats", "eq_beats", "exp_beats", "frames", "clk_sel",
           "ready_mode", "ready_percent", "scenario", "variants", "watchdog_us",
           "iterations", "stall_cycles", "figures", "seed",
           "cut_trials", "cut_word", "cut_bad_lo", "cut_bad_hi", "cut_good_lo", "cut_good_hi",
-          "cut_release_ps", "cut_step_ps")
+          "cut_release_ps", "cut_step_ps",
+          "status_trials", "status_step_ps", "status_frame", "status_token")
+PARAMS_ALWAYS = 23      # later words are left out of params.hex while they are 0, and read as 0
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -56,6 +59,7 @@ VARIANTS_SWITCH = 2     # variant 1: planned with the table after the FLAG_SWITC
 
 FIGURE_LATENCY = 1
 FIGURE_DRAIN = 2
+FIGURE_BOUND = 4        # the bench fails a frame whose latency is above the specification's
 
 NO_FRAME = 0xFFFF
 
@@ -323,7 +327,7 @@ class Case:
     def add_frame(self, blocks, entries, number=None, page=True, eq=True, k=None,
                   header_wait=(WAIT_NONE, 0), first_wait=(WAIT_NONE, 0), last_wait=(WAIT_NONE, 0),
                   eq_gap=lambda rng: 0, map_gap=lambda rng: 0, drain_figure=False,
-                  last_early=False, last_late=False, flags=None):
+                  last_early=False, last_late=False, flags=None, idle=False):
         """One frame: its page on the map bus and its beats on the equalizer port."""
         index = len(self.frames)
         if number is None:
@@ -341,7 +345,7 @@ class Case:
         if flags:
             flags(beats)
         self.add_eq(beats, index, first_wait, last_wait, eq_gap)
-        self.frames.append(dict(number=number, drain_figure=drain_figure))
+        self.frames.append(dict(number=number, drain_figure=drain_figure, idle=idle))
         return index
 
     def frame_eq(self, number, entries):
@@ -399,14 +403,15 @@ class Case:
         if frame is None:
             return None
         policy = self.params["variants"]
-        if policy == VARIANTS_SWITCH:
-            assert not any(self.model.contexts.open), "a switch case must close every context at frame ends"
+        contexts = self.model.contexts.copy()
         normal = self.model.drain(frame, self.plan_table)
         other = normal
         if policy == VARIANTS_FRESH:
             other = cwr.decoder_beats(cwr.plan(frame, self.plan_table, cwr.Contexts(), cwr.Status()))
         elif policy == VARIANTS_SWITCH:
-            other = cwr.decoder_beats(cwr.plan(frame, self.switch_table, cwr.Contexts(), cwr.Status()))
+            other = cwr.decoder_beats(cwr.plan(frame, self.switch_table, contexts, cwr.Status()))
+            assert open_codewords(contexts) == open_codewords(self.model.contexts), \
+                "both profile tables must leave the same codewords open, or later frames have no single expectation"
         if policy == VARIANTS_SWITCH and other != normal and normal and other:
             assert normal[0] != other[0], "variants must differ at their first beat"
         check_codewords(normal, self.chain)
@@ -447,17 +452,25 @@ class Case:
                 other_start = len(expected)
                 expected.extend(other)
             table.append(normal_start | len(normal) << 20 | other_start << 36 | len(other) << 56
-                         | info["number"] << 72 | int(info["drain_figure"]) << 77)
+                         | info["number"] << 72 | int(info["drain_figure"]) << 77
+                         | int(info.get("idle", False)) << 78)
 
         self.params.update(reg_ops=len(self.ops), map_beats=len(self.map), eq_beats=len(self.eq),
                            exp_beats=len(expected), frames=len(self.frames))
-        write_hex(directory, "params.hex", [self.params[name] for name in PARAMS], 8)
+        words = [self.params[name] for name in PARAMS]
+        while len(words) > PARAMS_ALWAYS and words[-1] == 0:
+            words.pop()
+        write_hex(directory, "params.hex", words, 8)
         write_hex(directory, "regs.hex", [op.word() for op in self.ops], 32)
         write_hex(directory, "map.hex", [record.word() for record in self.map], 32)
         write_hex(directory, "eq.hex", [record.word() for record in self.eq], 80)
         write_hex(directory, "exp.hex", [int(flag) << 128 | word for flag, word in expected], 33)
         write_hex(directory, "frames.hex", table, 32)
         return len(expected)
+
+
+def open_codewords(contexts):
+    return {grant: contexts.owed[grant] for grant in range(cwr.GRANTS) if contexts.open[grant]}
 
 
 def write_hex(directory, name, words, digits):
@@ -601,8 +614,8 @@ def case_workload():
 
 
 def case_frame_b():
-    case = Case("frame_b", seed=12, clk_sel=1, watchdog_us=120,
-                figures=FIGURE_LATENCY | FIGURE_DRAIN)
+    case = Case("frame_b", seed=12, clk_sel=1, variants=VARIANTS_SWITCH, watchdog_us=120,
+                figures=FIGURE_LATENCY | FIGURE_DRAIN | FIGURE_BOUND)
     rng = case.rng
     flat = tuple([0] * 8)
     settings = cwr.Settings(8, CWSIZE, flat)
@@ -614,9 +627,14 @@ def case_frame_b():
     last_block = sparse(16, [15], Burst(13, 0))
 
     case.configure(8, words_used([full, first_block, last_block]), pilots=flat)
+    case.switch_table = case.plan_table     # the profile switch comes with the latency frames
     case.add_frame(238, full, drain_figure=True)
     case.add_frame(16, first_block, last_wait=(WAIT_OUT, 1))
     case.add_frame(16, last_block, last_wait=(WAIT_OUT, 2))
+    case.checkpoint()
+
+    # Latency of short frames in both modes
+    add_latency(case)
     case.finish()
     return case
 
@@ -643,7 +661,8 @@ def alternating_frames(case, count, k, block_range, pilots=PILOTS):
 
 
 def reset_case(name, seed, scenario, clk_sel, count, k, block_range, iterations, tokens=False,
-               watchdog_us=150, ready_mode=READY_HIGH, ready_percent=100, pilots=PILOTS, cut_trials=0):
+               watchdog_us=150, ready_mode=READY_HIGH, ready_percent=100, pilots=PILOTS, cut_trials=0,
+               status_offsets=0):
     case = Case(name, seed=seed, clk_sel=clk_sel, scenario=scenario, variants=VARIANTS_FRESH,
                 iterations=iterations, watchdog_us=watchdog_us, ready_mode=ready_mode,
                 ready_percent=ready_percent)
@@ -655,6 +674,8 @@ def reset_case(name, seed, scenario, clk_sel, count, k, block_range, iterations,
         case.add_frame(len(frame_entries), frame_entries, header_wait=wait, first_wait=wait)
     if cut_trials:
         add_profile_cut(case, cut_entries)
+    if status_offsets:
+        add_status_cut(case, status_offsets)
     case.finish(status_mask=0)
     return case
 
@@ -695,6 +716,56 @@ def add_profile_cut(case, frames):
         case.add_frame(len(entries), entries, header_wait=start, first_wait=start, last_wait=last)
 
 
+# STATUS READ CUT BY A REGISTER PORT RESET
+# The trials follow every earlier frame of the run. Each trial's traffic, released by a token
+# after the bench's core reset, sets every core-kept sticky bit: a stray equalizer run, a stray map
+# run, a page discarded by a newer frame, and a minislot without first on a closed context. The
+# trials draw from their own seed, so the earlier content of the run leaves their traffic as it is.
+CUT_OFFSETS = 41
+STATUS_SEED = 81
+
+
+def status_trial(case, trial, first_token):
+    rng = case.rng
+    token = (WAIT_TOKEN, first_token + trial + 1)
+    number = (2 * trial) % 16
+    grants = rng.sample(range(64), 3)
+    discarded = [cwr.Entry(grant=grant, profile=0, first=True, last=True) for grant in grants]
+    entries = [cwr.Entry(grant=grants[0], profile=0, last=True),
+               cwr.Entry(grant=grants[1], profile=0, first=True, last=True),
+               cwr.Entry(grant=grants[2], profile=0, first=True, last=True)]
+    map_from = len(case.map)
+    eq_from = len(case.eq)
+
+    for index in range(2):
+        case.eq.append(EqRecord(cwr.EqBeat(rng.getrandbits(256)), wait_kind=token[0] if index == 0 else WAIT_NONE,
+                                wait_value=token[1] if index == 0 else 0))
+        case.map.append(MapRecord(cwr.MapBeat(rng.getrandbits(64)), case.settings(),
+                                  wait_kind=token[0] if index == 0 else WAIT_NONE,
+                                  wait_value=token[1] if index == 0 else 0))
+    case.add_frame(3, discarded, number=number, eq=False)
+    case.add_frame(3, entries, number=(number + 1) % 16, first_wait=token)
+
+    model = cwr.Model()
+    for record in case.map[map_from:]:
+        model.take_map(record.beat, record.settings)
+    for record in case.eq[eq_from:]:
+        model.take_eq(record.beat)
+    for frame in model.frames():
+        model.drain(frame, case.plan_table)
+    assert model.read_status() == cwr.EQ_FRAMING | cwr.MAP_FRAMING | cwr.FRAME_DROPPED | cwr.NO_FIRST
+
+
+def add_status_cut(case, offsets):
+    """Trials in mode A and then in mode B, with tokens after those of the profile write cut."""
+    first_token = 2 * case.params["cut_trials"] + 1 if case.params["cut_trials"] else 0
+    case.params.update(status_trials=offsets, status_step_ps=2000, status_frame=len(case.frames),
+                       status_token=first_token)
+    case.rng = random.Random(STATUS_SEED)
+    for trial in range(2 * offsets):
+        status_trial(case, trial, first_token)
+
+
 def case_reset_core():
     return reset_case("reset_core", 21, SCENARIO_CORE, 0, 36, 6, (6, 10), 6)
 
@@ -708,7 +779,8 @@ def case_reset_dec():
 
 
 def case_reset_reg():
-    return reset_case("reset_reg", 24, SCENARIO_REG, 0, 56, 6, (4, 8), 10, cut_trials=24)
+    return reset_case("reset_reg", 24, SCENARIO_REG, 0, 56, 6, (4, 8), 10, cut_trials=24,
+                      status_offsets=CUT_OFFSETS, watchdog_us=300)
 
 
 def case_reset_random():
@@ -917,6 +989,178 @@ def case_errors():
     case.add_frame(len(plans[13]), plans[13], number=0)
     case.finish()
     return case
+
+
+# LATENCY OF SHORT FRAMES
+# Every idle frame is held until the frames before it have left, so the drain is idle when its
+# last beat is taken. The frames after it follow back to back with one minislot each, so that
+# the longer ones find the drain idle as well. The first frame in each mode is the smallest
+# one: K = 6, B = 1, its page loaded 100 ns ahead.
+LATENCY_BLOCKS = (1, 2, 3, 5, 16)
+LATENCY_RUN = 3
+LATENCY_SEED = 71
+SWITCH_PROFILE = 9
+
+
+def latency_library():
+    table = profile_library()
+    for block in range(256):
+        table.set_code(0, block, 4)
+        table.set_code(SWITCH_PROFILE, block, 1 + (block * 7) % 12)
+    return table
+
+
+class Numbers:
+    def __init__(self):
+        self.next = 0
+
+    def take(self):
+        number, self.next = self.next, (self.next + 1) % 16
+        return number
+
+
+def pages_loaded(case):
+    return sum(1 for record in case.map if record.beat.last)
+
+
+def hold_after_frames(case):
+    """Waits for every frame so far; the waits that follow replace any checkpoint gate."""
+    case.pending = {"map": 0, "eq": 0}
+    start = len(case.ops)
+    case.wait(OP_WAIT_FRAMES, len(case.frames))
+    return start
+
+
+def latency_entries(rng, k, blocks, library, alone=None):
+    """A few bursts over the whole frame, or one minislot alone in block alone."""
+    grant = rng.randrange(64)
+    if alone is not None:
+        return sparse(blocks, [alone], Burst(grant, rng.choice((0, 1, 2))), pilots=rng.randrange(4))
+    settings = cwr.Settings(k, CWSIZE, PILOTS)
+    grants = rng.sample(range(64), min(blocks, rng.randint(1, 3)))
+    bursts = [Burst(grant, rng.choice((0, 1, 2, 3))) for grant in grants]
+    return allocate(rng, blocks, settings, library, bursts, unused=0.1, excluded=0.1, run=(1, 3))
+
+
+def smallest_frame(case, numbers):
+    start = hold_after_frames(case)
+    case.wait(OP_WAIT_PAGES, pages_loaded(case) + 1)
+    case.wait(OP_WAIT_NS, 100)
+    entries = [cwr.Entry(grant=0, profile=0, first=True, last=True)]
+    assert entries[0].encode() == 0x00300000
+    numbers.next = 3
+    case.add_frame(1, entries, number=numbers.take(), header_wait=(WAIT_OPS, start + 1),
+                   first_wait=(WAIT_OPS, start + 3), idle=True)
+
+
+def latency_groups(case, numbers, k_values):
+    rng = case.rng
+    for k in k_values:
+        if case.settings().k != k:
+            case.wait(OP_WAIT_PAGES, pages_loaded(case))
+            case.write(cwr.CTRL, 1 | k << 4, replay=True)
+        for blocks in LATENCY_BLOCKS:
+            for position in range(1 + LATENCY_RUN):
+                alone = None if position == 0 else blocks - 1 if position % 2 else 0
+                entries = latency_entries(rng, k, blocks, case.library, alone)
+                idle = position == 0
+                first_wait = (WAIT_OUT, len(case.frames)) if idle else (WAIT_NONE, 0)
+                case.add_frame(blocks, entries, number=numbers.take(), first_wait=first_wait, idle=idle)
+
+
+def switch_word(old):
+    word = 0
+    for block in range(16):
+        word |= (13 - ((old >> (4 * block)) & 0xF)) << (4 * block)
+    return word
+
+
+def profile_switch(case, numbers):
+    """A PROF_HI write after the frame's page is loaded and before its first beat."""
+    rng = case.rng
+    word = 16 * SWITCH_PROFILE
+    new = switch_word(case.library.words[word])
+    case.switch_table = case.plan_table.copy()
+    case.switch_table.words[word] = new
+    grant = rng.randrange(64)
+    entries = [cwr.Entry(grant=grant, profile=SWITCH_PROFILE, pilots=rng.randrange(4)) for _ in range(8)]
+    entries[0].first = True
+    entries[-1].last = True
+
+    start = hold_after_frames(case)
+    case.add_frame(8, entries, number=numbers.take(), header_wait=(WAIT_OPS, start + 1),
+                   first_wait=(WAIT_OPS, start + 6), idle=True)
+    case.wait(OP_WAIT_PAGES, pages_loaded(case))
+    case.wait(OP_WAIT_NS, 200)
+    case.write(cwr.PROF_ADDR, word)
+    case.write(cwr.PROF_LO, new & MASK32)
+    case.write(cwr.PROF_HI, new >> 32, switch=True)
+    assert len(case.ops) == start + 6
+
+    # A page completed after the acknowledge must take the new word
+    later = [cwr.Entry(grant=grant, profile=SWITCH_PROFILE, first=True), cwr.Entry(grant=grant, profile=0, last=True)]
+    case.add_frame(2, later, number=numbers.take())
+
+
+def discard(case, numbers, page_first):
+    """A page discarded by a newer frame, between frames that carry the same grants' codewords.
+
+    With page_first the newer frame's page is loaded with the discarded one before the frame
+    arrives; otherwise the frame arrives first and waits for its page."""
+    grants = case.rng.sample(range(64), 2)
+    opening = [cwr.Entry(grant=grants[0], profile=0, first=True), cwr.Entry(grant=grants[1], profile=1, first=True),
+               cwr.Entry(grant=grants[0], profile=0)]
+    skipped = [cwr.Entry(grant=grants[0], profile=0, last=True), cwr.Entry(grant=grants[1], profile=2, first=True),
+               cwr.Entry(grant=grants[1], profile=1, last=True)]
+    carried = [cwr.Entry(grant=grants[1], profile=1), cwr.Entry(grant=grants[0], profile=0),
+               cwr.Entry(grant=grants[0], profile=0, last=True), cwr.Entry(grant=grants[1], profile=1, last=True)]
+
+    start = hold_after_frames(case)
+    case.add_frame(3, opening, number=numbers.take(), header_wait=(WAIT_OPS, start + 1),
+                   first_wait=(WAIT_OPS, start + 1), idle=True)
+    case.add_frame(3, skipped, number=numbers.take(), eq=False)
+
+    start = hold_after_frames(case)
+    if page_first:
+        case.add_frame(4, carried, number=numbers.take(), first_wait=(WAIT_OPS, start + 3), idle=True)
+        case.wait(OP_WAIT_PAGES, pages_loaded(case))
+        case.wait(OP_WAIT_NS, 200)
+    else:
+        case.wait(OP_WAIT_PAGES, pages_loaded(case))
+        case.wait(OP_WAIT_NS, 200)
+        case.add_frame(4, carried, number=numbers.take(), header_wait=(WAIT_OPS, start + 4),
+                       first_wait=(WAIT_OPS, start + 3), idle=True)
+        case.wait(OP_WAIT_NS, 300)
+    case.add_frame(2, [cwr.Entry(grant=grants[0], profile=0, first=True, last=True),
+                       cwr.Entry(grant=grants[1], profile=2, first=True, last=True)], number=numbers.take())
+    case.checkpoint()
+
+
+def add_latency(case):
+    """Short frames in mode A and then in mode B, after every earlier frame of the run has left.
+
+    The frames draw from their own seed and profile table, which is loaded over the earlier one."""
+    case.rng = random.Random(LATENCY_SEED)
+    case.library = latency_library()
+    numbers = Numbers()
+    case.wait(OP_WAIT_FRAMES, len(case.frames))
+    case.wait(OP_SELECT, 0)
+    case.configure(6, {16 * profile for profile in (0, 1, 2, 3, SWITCH_PROFILE, UNUSED_PROFILE)})
+    case.switch_table = case.plan_table
+
+    # Mode A
+    smallest_frame(case, numbers)
+    latency_groups(case, numbers, (6, 7, 8))
+    profile_switch(case, numbers)
+    discard(case, numbers, page_first=True)
+
+    # Mode B
+    case.wait(OP_WAIT_FRAMES, len(case.frames))
+    case.wait(OP_SELECT, 1)
+    case.write(cwr.CTRL, 0x61, replay=True)
+    smallest_frame(case, numbers)
+    latency_groups(case, numbers, (6, 7, 8))
+    discard(case, numbers, page_first=False)
 
 
 CASES = {
