@@ -813,7 +813,7 @@ The Makefile builds every view from the routed database (``make handoff``).
        obstructions on M1 to M7 that leave the reserved M7 bands open.
    * - Liberty
      - Timing abstracts of the block for each mode at the slow, typical and
-       fast corners, with the SDC's derates.
+       fast corners, with the SDC's derates, as a late and an early view.
    * - netlist
      - The routed Verilog netlist with the scan chains.
    * - SPEF
@@ -824,19 +824,43 @@ The Makefile builds every view from the routed database (``make handoff``).
    * - pin order
      - Every pin with its edge, layer and place.
 
-Each Liberty view carries the derates of its mode's SDC: 5% early and late
-on cells and nets, and 10% on the SRAMs. The chip must not derate the
-block's arcs again. OpenROAD's ``write_timing_model`` leaves the derates
-out, so we raise its tables to the block's own derated port timing:
+Each mode and corner has two Liberty views, a late one
+(``cwr_mode_a_slow.lib``) and an early one (``cwr_mode_a_slow_early.lib``).
+They differ only in the outputs' clock-to-output tables. The late view gives
+each output its latest arrival, and the early view its earliest, over the
+shortest path from any of its registers. Setup, hold and clock tree arcs are
+the same in both. The chip loads the late view for maximum and the early
+view for minimum analysis, for example in OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty -max cwr_mode_a_slow.lib
+   read_liberty -min cwr_mode_a_slow_early.lib
+
+Other timers take the early view as their minimum or early library in the
+same way. A chip that loads the late view alone sees our outputs later than
+they can arrive in its hold checks. ``dec_data``, for example, comes straight
+from the FIFO register files, whose 218 ps read counts as 239.8 ps in the late
+view and as 196.2 ps in the early view, ahead of the clock tree and the wire.
+
+Each view carries the derates of its mode's SDC: 5% early and late on cells
+and nets, and 10% on the SRAMs. The chip must not derate the block's arcs
+again. OpenROAD's ``write_timing_model`` leaves the derates out and gives an
+output its longest path only, so we set the tables from the block's own
+derated port timing:
 
 * For every port and transition the timer reports the worst path once with
-  the derates and once without. The difference is added to the arc, using
-  the late derate for setup arcs and clock-to-output delays and the early
-  derate for hold arcs. The clock latency at the capturing register is
-  derated the other way, as in the block's own sign-off.
-* An output's table is raised by the difference at the SDC's load. Above
-  and below that load the change is scaled by the late derate, since it is
-  the output driver's own delay.
+  the derates and once without, and for an output its shortest path as
+  well. The difference is added to the arc, using the late derate for setup
+  arcs and the latest clock-to-output delays and the early derate for hold
+  arcs. The clock latency at the capturing register is derated the other
+  way, as in the block's own sign-off.
+* An output's late table is raised by the difference at the SDC's load.
+  Above and below that load the change is scaled by the late derate, since
+  it is the output driver's own delay.
+* An output's early table holds the derated shortest arrival at the SDC's
+  load. Above and below that load it follows the late table's slope, scaled
+  by the early derate.
 * The clock tree arcs of the clock pins are scaled by the same 5%, down for
   the minimum and up for the maximum.
 
@@ -853,11 +877,10 @@ takes about three minutes.
 
 ``make handoff`` then compares every view with the derated port timing of its
 mode and corner, where each arc must agree within 5 ps or 2%, and reads every
-view back with OpenSTA. On the 1.1 layout the shift views agreed with the
-port timing within 2.2 ps at slow, 1.7 ps at typical and 1.4 ps at fast. Note that an
-output has one clock-to-output table, which holds the late figure, so the
-chip's hold check on our outputs sees a later arrival than the block's own
-early-derated one.
+view back with OpenSTA. The outputs of the late view are compared with their
+latest arrival and those of the early view with their earliest. The early
+table is set from that arrival at the SDC's load, so the comparison shows
+that the view carries it but does not check the table's slope over load.
 
 Known limits
 ------------

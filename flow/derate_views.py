@@ -8,7 +8,8 @@ import sys
 # PORT FIGURES
 # The worst path a port, transition and capture clock, once derated and once plain. Setup is
 # the data delay less the capture latency plus the library's setup time, hold the reverse, and
-# an output the arrival at the port. The asynchronous inputs' max-delay paths count as setup.
+# an output the latest arrival at the port (output) and the earliest (early output). The
+# asynchronous inputs' max-delay paths count as setup.
 def port_figures(path):
     found = {"derated": {}, "plain": {}}
     with open(path) as file:
@@ -34,10 +35,12 @@ def port_figures(path):
                         key, value = "hold", latency - delay + check["margin"]
                     key = (port, check["target_clock"], key, edge)
                 elif check["type"] == "output_delay":
-                    key, value = (port, check["source_clock"], "output", edge), check["data_arrival_time"]
+                    kind = "output" if check["path_type"] == "max" else "early output"
+                    key, value = (port, check["source_clock"], kind, edge), check["data_arrival_time"]
                 else:
                     continue
-                found[run][key] = max(found[run].get(key, value * 1e12), value * 1e12)
+                worst = min if key[2] == "early output" else max
+                found[run][key] = worst(found[run].get(key, value * 1e12), value * 1e12)
     return found
 
 
@@ -78,11 +81,13 @@ def at_load(index, values, load):
 # Where the timer cannot report a mode's ports, each arc is raised by a bound instead, from the
 # arc itself and the latest clock tree arc of its clock (L). The data delay of a setup arc is at
 # most the arc plus L, and of a hold arc at most L less the arc. An output may start at an SRAM,
-# so it takes the SRAM's late derate.
+# so it takes the SRAM's late derate. In the early view an output takes the earliest clock tree
+# arc of its clock, early derated, since no output changes before the earliest register.
 def bounds(lines, factors):
     late = factors["late"] - 1
     early = 1 - factors["early"]
     latest = {}
+    earliest = {}
     pin = kind = None
     for text in (line.strip() for line in lines):
         if text.startswith("pin("):
@@ -91,8 +96,14 @@ def bounds(lines, factors):
             kind = text.split(":")[1].strip(" ;")
         elif text.startswith("values(") and kind == "max_clock_tree_path":
             latest[pin] = max([latest.get(pin, 0.0)] + values_of(text))
+        elif text.startswith("values(") and kind == "min_clock_tree_path":
+            earliest[pin] = min(values_of(text) + [earliest.get(pin, float("inf"))])
 
     def bound(key, value):
+        if key[2] == "early output":
+            if key[1] not in earliest:
+                sys.exit(f"no clock tree arc for {key[1]}, which launches {key[0]}")
+            return factors["early"] * earliest[key[1]] - value
         if key[2] == "output":
             return (factors["sram_late"] - 1) * value
         if key[1] not in latest:
@@ -103,7 +114,13 @@ def bounds(lines, factors):
     return bound
 
 
-def derate(lines, figures, factors, load):
+# The early view differs from the late one in its clock-to-output tables alone, which give each
+# output's earliest arrival at the SDC load. Their slope with the load is the late table's, scaled
+# by the early derate. Setup, hold and clock tree arcs are the same in both views, so that a tool
+# may take them from either. A combinational arc keeps its longest path in the early view, only
+# early derated, which is no shortest path. The check allows such arcs only in modes it does not
+# compare.
+def derate(lines, figures, factors, load, early=False):
     if figures is None:
         bound = bounds(lines, factors)
     else:
@@ -137,6 +154,16 @@ def derate(lines, figures, factors, load):
                     continue
                 else:
                     values = [value + shift[key] for value in values]
+            elif kind == "rising_edge" and table in ("cell_rise", "cell_fall") and early:
+                key = (pin, clock, "early output", table[5:])
+                if figures is None:
+                    values = [value + bound(key, value) for value in values]
+                elif key not in figures["derated"]:
+                    missing.append(key)
+                    continue
+                else:
+                    reference = at_load(index, values, load)
+                    values = [figures["derated"][key] + factors["early"] * (value - reference) for value in values]
             elif kind == "rising_edge" and table in ("cell_rise", "cell_fall"):
                 key = (pin, clock, "output", table[5:])
                 if figures is None:
@@ -147,7 +174,9 @@ def derate(lines, figures, factors, load):
                 else:
                     reference = at_load(index, values, load)
                     values = [value + shift[key] + (factors["late"] - 1) * (value - reference) for value in values]
-            elif kind in ("combinational", "max_clock_tree_path") and table in ("cell_rise", "cell_fall"):
+            elif kind == "combinational" and table in ("cell_rise", "cell_fall"):
+                values = [value * factors["early" if early else "late"] for value in values]
+            elif kind == "max_clock_tree_path" and table in ("cell_rise", "cell_fall"):
                 values = [value * factors["late"] for value in values]
             elif kind == "min_clock_tree_path":
                 values = [value * factors["early"] for value in values]
@@ -165,6 +194,7 @@ def main():
     parser.add_argument("underated")
     parser.add_argument("sdc")
     parser.add_argument("output")
+    parser.add_argument("early_output")
     parser.add_argument("--port-timing")
     args = parser.parse_args()
     sdc = open(args.sdc).read()
@@ -172,13 +202,20 @@ def main():
     if load is None:
         sys.exit(f"{args.sdc} sets no load on all outputs")
     figures = port_figures(args.port_timing) if args.port_timing else None
-    lines = open(args.underated).read().split("\n")
-    changed, missing = derate(lines, figures, derates(args.sdc), float(load.group(1)))
-    if missing:
-        sys.exit(f"{args.underated}: no port timing for {len(missing)} arcs, first {missing[0]}")
-    with open(args.output, "w") as file:
-        file.write("\n".join(lines))
-    print(f"wrote {args.output} with {changed} derated tables")
+    underated = open(args.underated).read().split("\n")
+    for path, early in ((args.output, False), (args.early_output, True)):
+        lines = list(underated)
+        changed, missing = derate(lines, figures, derates(args.sdc), float(load.group(1)), early)
+        if missing:
+            sys.exit(f"{args.underated}: no port timing for {len(missing)} arcs, first {missing[0]}")
+        if early:
+            name = re.match(r"library \((\w+)\) \{$", lines[0])
+            if name is None:
+                sys.exit(f"{args.underated} does not begin with its library name")
+            lines[0] = f"library ({name.group(1)}_early) {{"
+        with open(path, "w") as file:
+            file.write("\n".join(lines))
+        print(f"wrote {path} with {changed} derated tables")
 
 
 if __name__ == "__main__":

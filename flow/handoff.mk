@@ -19,6 +19,8 @@ handoff: handoff-views
 # Timing views
 # write_timing_model leaves the SDC's derates out, so each view is raised to the derated port
 # timing of its mode and corner by derate_views.py, or by its bound where the ports are not timed.
+# Each view has an early twin for the chip's minimum analysis, whose clock-to-output tables hold
+# every output's earliest arrival in place of its latest.
 handoff-views:
 	for file in 6_final.odb 6_final.gds 6_final.def; do test -f $(BUILD)/$$file || { echo "no $(BUILD)/$$file"; exit 1; }; done
 	rm -rf $(HANDOFF)
@@ -38,7 +40,7 @@ handoff-views:
 	    *) timing="";; \
 	  esac; \
 	  python3 flow/derate_views.py $(HANDOFF)/own_timing/$${view}_underated.lib $$SDC_FILE $(HANDOFF)/$$view.lib \
-	    $$timing || exit 1; \
+	    $(HANDOFF)/$${view}_early.lib $$timing || exit 1; \
 	done; done
 
 check-handoff:

@@ -24,7 +24,7 @@ def views(directory, compared):
     names = ["cwr.gds", "cwr.v", "cwr_physical.v", "cwr.lef", "cwr_pin_order.csv"]
     names += [f"cwr_{corner}.spef" for corner in CORNERS]
     names += [f"{mode}.sdc" for mode in MODES]
-    names += [f"cwr_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
+    names += [f"cwr_{mode}_{corner}{twin}.lib" for mode in MODES for corner in CORNERS for twin in ("", "_early")]
     names += [f"own_timing/cwr_{mode}_{corner}_underated.lib" for mode in MODES for corner in CORNERS]
     names += [f"own_timing/port_timing_{mode}_{corner}.tsv" for mode in compared for corner in CORNERS]
     return [os.path.join(directory, name) for name in names]
@@ -350,7 +350,8 @@ def interpolate(index, values, load):
 # A setup value is the data delay from the port to the register, less the capture clock's
 # latency, plus the library's setup time, as write_timing_model counts it. Hold is the reverse.
 # The asynchronous inputs' max-delay paths are counted in the same way, since the view has
-# plain setup arcs for them.
+# plain setup arcs for them. An output has its latest arrival (output) and its earliest
+# (early output).
 def own_timing(path):
     found = {"derated": {}, "plain": {}}
     with open(path) as file:
@@ -374,11 +375,38 @@ def own_timing(path):
                         key, value = "hold", latency - delay + check["margin"]
                     key = (port, check["target_clock"], key, edge)
                 elif check["type"] == "output_delay":
-                    key, value = (port, check["source_clock"], "output", edge), check["data_arrival_time"]
+                    kind = "output" if check["path_type"] == "max" else "early output"
+                    key, value = (port, check["source_clock"], kind, edge), check["data_arrival_time"]
                 else:
                     continue
-                found[run][key] = max(found[run].get(key, value * 1e12), value * 1e12)
+                worst = min if key[2] == "early output" else max
+                found[run][key] = worst(found[run].get(key, value * 1e12), value * 1e12)
     return found
+
+
+# The view must carry the SDC's derates. A view that matches the plain figure instead is
+# named as such, since write_timing_model drops the derates without a word, and so is an early
+# view that gives an output's late figure.
+def compare(path, arcs, own, kinds):
+    worst = {}
+    compared = [key for key in own["derated"] if key[2] in kinds]
+    for key in compared:
+        value = own["derated"][key]
+        if key not in arcs:
+            raise Miss(f"{path}: no {key[2]} arc for {key[0]} {key[3]} against {key[1]}, own timing {value:.1f} ps")
+        error = arcs[key] - value
+        if abs(error) > max(TOLERANCE_PS, TOLERANCE_FRACTION * abs(value)):
+            for run, kind, name in (("plain", key[2], "the underated figure"), ("derated", "output", "the late figure")):
+                other = own[run].get((key[0], key[1], kind, key[3]))
+                if other is not None and abs(arcs[key] - other) <= max(TOLERANCE_PS, TOLERANCE_FRACTION * abs(other)):
+                    raise Miss(f"{path}: {key[2]} {key[0]} {key[3]} against {key[1]} is {arcs[key]:.1f} ps, "
+                               f"{name}, derated own timing {value:.1f} ps")
+            raise Miss(f"{path}: {key[2]} {key[0]} {key[3]} against {key[1]} is {arcs[key]:.1f} ps, "
+                       f"own timing {value:.1f} ps")
+        kind = "output" if "output" in key[2] else "input"
+        worst[kind] = max(worst.get(kind, (0.0, None)), (abs(error), key))
+    text = ", ".join(f"{kind}s {error:.1f} ps ({key[2]} {key[0]} {key[3]})" for kind, (error, key) in sorted(worst.items()))
+    return len(compared), text
 
 
 def check_timing(directory, mode, corner, ports, constraints, compared):
@@ -387,39 +415,32 @@ def check_timing(directory, mode, corner, ports, constraints, compared):
     if load is None:
         raise Miss(f"{mode}.sdc sets no load on all outputs")
     path = os.path.join(directory, f"cwr_{mode}_{corner}.lib")
+    early_path = os.path.join(directory, f"cwr_{mode}_{corner}_early.lib")
     pins, arcs = liberty_arcs(path, float(load.group(1)), strict=mode in compared)
-    missing = sorted(set(ports) - pins)
-    if missing:
-        raise Miss(f"{path}: ports without a pin: {', '.join(missing[:10])}")
+    early_pins, early_arcs = liberty_arcs(early_path, float(load.group(1)), strict=mode in compared)
+    early_arcs = {(key[0], key[1], "early output" if key[2] == "output" else key[2], key[3]): value
+                  for key, value in early_arcs.items()}
+    for view, found in ((path, pins), (early_path, early_pins)):
+        missing = sorted(set(ports) - found)
+        if missing:
+            raise Miss(f"{view}: ports without a pin: {', '.join(missing[:10])}")
     if mode not in compared:
-        return f"{mode} {corner}: {len(arcs)} arcs read, not compared with the block's own timing"
+        return f"{mode} {corner}: {len(arcs)} and {len(early_arcs)} arcs read, not compared with the block's own timing"
     own = own_timing(os.path.join(directory, "own_timing", f"port_timing_{mode}_{corner}.tsv"))
     if not own["derated"]:
         raise Miss(f"no port of the block reaches a register or leaves one in {mode} at {corner}")
     if set(own["derated"]) != set(own["plain"]):
         raise Miss(f"{mode} {corner}: the derated and plain port timing cover different arcs")
+    if not any(key[2] == "early output" for key in own["derated"]):
+        raise Miss(f"{mode} {corner}: the port timing has no earliest arrival at any output")
 
-    # The view must carry the SDC's derates. A view that matches the plain figure instead is
-    # named as such, since write_timing_model drops the derates without a word.
-    worst = (0.0, None)
-    for key, value in own["derated"].items():
-        if key not in arcs:
-            raise Miss(f"{path}: no {key[2]} arc for {key[0]} {key[3]} against {key[1]}, own timing {value:.1f} ps")
-        error = arcs[key] - value
-        if abs(error) > max(TOLERANCE_PS, TOLERANCE_FRACTION * abs(value)):
-            plain = own["plain"][key]
-            if abs(arcs[key] - plain) <= max(TOLERANCE_PS, TOLERANCE_FRACTION * abs(plain)):
-                raise Miss(f"{path}: {key[2]} {key[0]} {key[3]} against {key[1]} is {arcs[key]:.1f} ps, "
-                           f"the underated figure, derated own timing {value:.1f} ps")
-            raise Miss(f"{path}: {key[2]} {key[0]} {key[3]} against {key[1]} is {arcs[key]:.1f} ps, "
-                       f"own timing {value:.1f} ps")
-        worst = max(worst, (abs(error), key))
+    late_count, late_worst = compare(path, arcs, own, ("setup", "hold", "output"))
+    early_count, early_worst = compare(early_path, early_arcs, own, ("setup", "hold", "early output"))
     derate = max((own["derated"][key] - own["plain"][key], key) for key in own["derated"])
     unmatched = sorted({key[0] for key in arcs} - {key[0] for key in own["derated"]})
-    line = (f"{mode} {corner}: {len(own['derated'])} arcs within {TOLERANCE_PS:g} ps or "
-            f"{TOLERANCE_FRACTION:.0%} of the derated own timing (worst {worst[0]:.1f} ps"
-            + (f", {worst[1][2]} {worst[1][0]} {worst[1][3]})" if worst[1] else ")")
-            + f"; derates add up to {derate[0]:.1f} ps ({derate[1][2]} {derate[1][0]} {derate[1][3]})")
+    line = (f"{mode} {corner}: within {TOLERANCE_PS:g} ps or {TOLERANCE_FRACTION:.0%} of the derated own timing, "
+            f"late view {late_count} arcs (worst {late_worst}), early view {early_count} arcs (worst {early_worst})"
+            f"; derates add up to {derate[0]:.1f} ps ({derate[1][2]} {derate[1][0]} {derate[1][3]})")
     if unmatched:
         line += f"; view arcs without own timing: {', '.join(unmatched)}"
     return line
@@ -467,9 +488,10 @@ def check_all(directory, constraints, build, compared, focus=None):
             lines.append(check_spef(os.path.join(directory, f"cwr_{corner}.spef"), ports))
     for mode in MODES:
         for corner in CORNERS:
-            if wanted(f"cwr_{mode}_{corner}.lib", f"own_timing/port_timing_{mode}_{corner}.tsv"):
+            if wanted(f"cwr_{mode}_{corner}.lib", f"cwr_{mode}_{corner}_early.lib",
+                      f"own_timing/port_timing_{mode}_{corner}.tsv"):
                 lines.append(check_timing(directory, mode, corner, ports, constraints, compared))
-    libraries = [f"cwr_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
+    libraries = [f"cwr_{mode}_{corner}{twin}.lib" for mode in MODES for corner in CORNERS for twin in ("", "_early")]
     if focus is None or focus in libraries:
         lines.append(check_opensta([os.path.join(directory, name) for name in libraries if wanted(name)]))
     return lines
@@ -504,8 +526,9 @@ def doctor(case, source, target):
             cursor += 1
         elif word == "add":
             cursor = next(index for index in range(cursor, len(lines)) if 'values("' in lines[index])
-            value = numbers(lines[cursor])[0]
-            lines[cursor] = lines[cursor].replace(f'{value:.5f}', f'{value + float(argument):.5f}', 1)
+            values = numbers(re.search(r'values\("([^"]*)"', lines[cursor]).group(1))
+            lines[cursor] = re.sub(r'values\("[^"]*"', 'values("' + ",".join(f"{value + float(argument):.5f}"
+                                   for value in values) + '"', lines[cursor])
         elif word == "expect":
             expect = argument
         else:

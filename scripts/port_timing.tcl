@@ -28,6 +28,7 @@ read_spef $::env(HANDOFF_DIR)/cwr_$::env(CORNER).spef
 # PORT PATHS
 # Each port's worst path a transition, once with the SDC's derates and once without, since
 # write_timing_model leaves derates out. One line a report: pass, port, transition, JSON.
+# An output is reported for its shortest path as well, which the early views carry.
 # The max-delay exceptions on the asynchronous inputs put all their paths in one group and
 # ignore the capture latency, so the worst path is not the view's worst arc. Such a port gets
 # a report of up to 200 endpoints for each capture clock, and the worst of them is taken.
@@ -64,7 +65,7 @@ proc report_ports {file pass clock_ports} {
   foreach port [get_ports -filter "direction == output"] {
     foreach edge {rise fall} {
       sta::redirect_string_begin
-      report_checks -${edge}_to $port -path_delay max -format json -group_path_count 1 -endpoint_path_count 1
+      report_checks -${edge}_to $port -path_delay min_max -format json -group_path_count 1 -endpoint_path_count 1
       puts $file "$pass\t[get_full_name $port]\t$edge\t[string map {"\n" ""} [sta::redirect_string_end]]"
     }
   }
