@@ -718,9 +718,12 @@ corner. Every failing endpoint is a hold check at the D pin of a core
 flip-flop launched from the ``reg_clk`` or ``dec_clk`` tree.
 
 The test program masks every core flip-flop that the ``reg_clk`` or
-``dec_clk`` tree reaches, 401 in all. This includes the flip-flops that pass
-on this layout, because their hold margin is at most 151 ps and moves with
-each layout. ``make capture`` lists every failing check and every check
+``dec_clk`` tree reaches, 401 in all on the 1.2 layout. This includes the
+flip-flops that pass on that layout, because their hold margin is at most
+151 ps and moves with each layout. The list is taken again from each layout:
+on the layout of commit f91b8c1, with the clock gating and the register
+block's kept ``STATUS`` bits, 431 core endpoints are reached from those
+trees, and 376 at SS and 403 at FF fail hold. ``make capture`` lists every failing check and every check
 between trees in ``build/figures/capture_SS_endpoints.txt`` and
 ``capture_FF_endpoints.txt``.
 

@@ -109,7 +109,16 @@ SRAMs' typical-only views and is an estimate until sign-off.
      - 0
      - 0 markers; drc pass
      - 7,226
+   * - `port mends, clean build <port_mends.rst>`_
+     - 76eab87 (flow), f91b8c1 (sign-off)
+     - early plan stream, kept STATUS bits, reg_rst_n bound, early hand-off views; GDS from a clean checkout, record and release sign-off, own checks
+     - +6.3 (mode_a SS)
+     - 0
+     - +1.8 at FF (mode_a, mode_b)
+     - 0
+     - 0 markers; drc pass
+     - 7,273
 
-Records: `release 1.3 <release_1_3.rst>`_, `power of 1.2 <power_1_2.rst>`_, `release 1.2 <release_1_2.rst>`_, `release 1.1 <release_1_1.rst>`_, `shift view at 1.0 <shift_view.rst>`_, `closure <closure.rst>`_, `first synthesis <first_synthesis.rst>`_, `first placement
+Records: `port mends <port_mends.rst>`_, `release 1.3 <release_1_3.rst>`_, `power of 1.2 <power_1_2.rst>`_, `release 1.2 <release_1_2.rst>`_, `release 1.1 <release_1_1.rst>`_, `shift view at 1.0 <shift_view.rst>`_, `closure <closure.rst>`_, `first synthesis <first_synthesis.rst>`_, `first placement
 <first_placement.rst>`_, `mutants <mutants.rst>`_, `first route <first_route.rst>`_,
 `first sign-off <first_signoff.rst>`_, `final layout <final_layout.rst>`_.
