@@ -153,7 +153,11 @@ The record run (``signoff run --record``, 41 min) gave::
 
 The clone lies outside the project's parent folder, so the run found no lock
 to compare; ``signoff lock`` in the project's checkout gives LOCK PASS. The
-release run (``signoff run --release``) had not finished when this was written.
+release run (``signoff run --release``, 37 min, started beside the own
+checks once the record was written) gave::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cwr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
@@ -217,8 +221,11 @@ flush (9,285 SDFH, 1,724 shift cycles, SE and random D asserted), figures,
 the clock switch on the RTL, four-state, parked clock, shift view, capture
 (report: 376 / 403 core D pins fail hold at SS / FF, all launched from the
 ``reg_clk`` or ``dec_clk`` tree), floorplan, hold cells, gated flops, and
-the hand-off views (not finished when this was written). The clock switch on the final netlist
-fails as listed in ``signoff/pending``::
+the hand-off views (HANDOFF CHECK PASS: every late view within 2.3 ps of
+the derated port timing, every early view's outputs exact at the SDC's load,
+inputs within 0.9 ps). The own checks took 43 min. The clock switch on the
+final netlist fails as listed in ``signoff/pending``, so ``make signoff``
+ends with an error::
 
     CLOCK SWITCH NETLIST FAIL: SS delays: ... mux output low 444.320 ps in steady running, under the 444.440 ps limit
     CLOCK SWITCH NETLIST FAIL: TT delays: ... mux output low 444.350 ps ...

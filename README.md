@@ -55,7 +55,7 @@ release` at commit f91b8c1, whose later commits change no input of a flow
 stage, so nothing was rebuilt. The record run (`signoff run --record`) gave
 **SIGNOFF PASS** at level `cwr`, 27 checks pass and six not applicable (lock,
 compared from the project's own checkout instead: LOCK PASS; frozen, antenna,
-rebuilt, levels, faults), and the release run (`signoff run --release`) had not finished when this was written. The own checks pass but one:
+rebuilt, levels, faults), and the release run (`signoff run --release`, in a run of its own on the same database) gave **SIGNOFF PASS**, 28 checks pass with its record check, six not applicable. The own checks pass but one:
 the clock switch on the final netlist, whose shortest low phase at the mux
 output lies 0.09 to 0.14 ps under half the `clk_a` period; it stands in
 `signoff/pending`, so the design is not signed off. Timing, power and IR
@@ -95,7 +95,7 @@ drop rest on the SRAMs' typical-only views and are estimates.
 | shift view: register clock pins with a rising scan_clk arrival, core / dec / reg / mux | all | 8,831 / 41 / 439 / 10 of the same, at SS and FF | 8,825 / 41 / 436 / 10 | `make shift-view` |
 | capture, hold at SS / FF (report only) | none set | 376 / 403 core D pins fail, all launched from the reg_clk or dec_clk tree; masked in the test procedure | 329 / 379 | `make capture` |
 | four-state start; a source parked high shows the stated failure | pass | pass / pass | pass / pass | `make four-state parked-clock` |
-| hand-off views written, derated, compared and read back | all | not finished when this was written | all nine Liberty views within 2.2 ps | `make handoff` |
+| hand-off views written, derated, compared and read back | all | all eighteen Liberty views (late and early) within 2.3 ps of our own derated port timing, shift included; early outputs exact at the SDC's load | all nine Liberty views within 2.2 ps | `make handoff` |
 
 Open items:
 
@@ -179,9 +179,10 @@ parked-clock checks, the clock switch on the final netlist at SS, TT and FF
 report (`make capture`), the floorplan check and the hand-off views (`make
 handoff`). It fails at the end if any of them failed. `make release` then
 runs `signoff run --release` on the same database, in a run of its own. For
-1.2, from an empty `build/` on 8 threads, the flow took 2 h 18 min with a
-peak of 32.5 GiB in the ECO round's detailed route, the record run 30
-minutes, the own checks 31 minutes and the release run 30 minutes
+the layout of f91b8c1, from an empty `build/` on 8 threads, the flow took 3 h
+05 min (with other runs on the machine) and a peak of 33.6 GiB in use during the first detailed route, the
+record run 41 minutes, the own checks 43 minutes and the release run 37
+minutes beside them (`runs/port_mends.rst`); for 1.2 the flow took 2 h 18 min
 (`runs/release_1_2.rst`). `make mux-trim-table
 TRIM_LAYOUT=name` makes the clock mux's trim table again from a final layout
 and its sign-off extraction; it is an input of the build, not part of it.
