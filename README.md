@@ -53,9 +53,12 @@ built on 8 threads. The flow stages ran at commit 76eab87 (`make final`, 3 h
 detailed route, with a CI run beside it), and `make signoff` and `make
 release` at commit f91b8c1, whose later commits change no input of a flow
 stage, so nothing was rebuilt. The record run (`signoff run --record`) gave
-**SIGNOFF PASS** at level `cwr`, 27 checks pass and six not applicable (lock,
-compared from the project's own checkout instead: LOCK PASS; frozen, antenna,
-rebuilt, levels, faults), and the release run (`signoff run --release`, in a run of its own on the same database) gave **SIGNOFF PASS**, 28 checks pass with its record check, six not applicable. The own checks pass but one:
+**SIGNOFF PASS** at level `cwr`, 27 checks pass and seven not applicable:
+lock (the clone lies outside the project's folder, and `signoff lock` in the
+checkout gives LOCK PASS), frozen, antenna, rebuilt, levels, faults and
+record, which that run writes. The release run (`signoff run --release`, in
+a run of its own on the same database) gave **SIGNOFF PASS**, 28 checks pass
+with its record check, six not applicable. The own checks pass but one:
 the clock switch on the final netlist, whose shortest low phase at the mux
 output lies 0.09 to 0.14 ps under half the `clk_a` period; it stands in
 `signoff/pending`, so the design is not signed off. Timing, power and IR
@@ -80,7 +83,7 @@ drop rest on the SRAMs' typical-only views and are estimates.
 | DRC, LVS, routing, grid, placement, macros, crossings, constraints | pass | pass (the kit has no antenna rules) | pass | record run |
 | gate-level bench, synthesized and final netlists | 12 of 12 from four starts | 24 of 24 | 24 of 24 | record run |
 | equivalence, RTL to netlist to layout | pass | pass | pass | record run |
-| bench latency, last input beat to first cell beat, workload run / worst run | 16 core cycles | 12 / 13; `frame_b` fails any frame above 16 | 12 / 12 | record run |
+| bench latency, last input beat to first cell beat, workload run / worst run | 16 core cycles | 12 / 13; `frame_b` fails any frame above 16 | 12 (workload run) | record run |
 | drain of a full frame in mode B | 4,180 cycles | 4,046 | 4,046 | record run |
 | mutants caught, all modules / control logic | 85% / 70% | 90% / 95% | 86.7% / 95% | record run |
 | line and branch coverage | 90% | 98.8% and 96.4% | 98.7% and 96.7% | record run |
