@@ -79,6 +79,7 @@ module cwr
   logic [2*SLOT_BITS-1:0] page_base_slots;
   logic                 early_flush;
   logic                 early_page;
+  logic                 early_hold;
   logic                 ent_req;
   logic [7:0]           ent_block;
   logic                 ent_gnt;
@@ -241,6 +242,7 @@ module cwr
     .page_base_slots(page_base_slots),
     .early_flush(early_flush),
     .early_page(early_page),
+    .early_hold(early_hold),
     .ev_map_framing(ev_map_framing)
   );
 
@@ -290,6 +292,7 @@ module cwr
     .page_base_slots(page_base_slots),
     .early_flush(early_flush),
     .early_page(early_page),
+    .early_hold(early_hold),
     .pq_valid(pq_valid),
     .pq_pop(pq_pop),
     .pq_head(pq_head),

@@ -13,6 +13,7 @@ module cwr_context
   input  logic [2*SLOT_BITS-1:0] page_base_slots,
   input  logic      early_flush,
   input  logic      early_page,
+  output logic      early_hold,
 
   output logic      pq_valid,
   input  logic      pq_pop,
@@ -273,6 +274,7 @@ module cwr_context
   // Records of a page that ingest has not accepted wait here, ahead of the
   // context read, and a flush drops them from every stage that holds one.
   assign hold = bits_valid && bits_header.early && !page_accepted[bits_header.page];
+  assign early_hold = hold;
   assign kill_in = early_flush && in_valid && in_ms.early && (in_ms.page == early_page);
   assign kill_count = early_flush && count_valid && count_header.early && (count_header.page == early_page);
   assign kill_sum = early_flush && sum_valid && sum_header.early && (sum_header.page == early_page);

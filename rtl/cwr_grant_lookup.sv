@@ -43,6 +43,7 @@ module cwr_grant_lookup
   output logic [2*SLOT_BITS-1:0] page_base_slots,
   output logic                 early_flush,
   output logic                 early_page,
+  input  logic                 early_hold,
 
   output logic                 ev_map_framing
 );
@@ -269,6 +270,8 @@ module cwr_grant_lookup
   logic stream_page;
   logic [7:0] stream_block;
   logic stream_end_issued;
+  logic stream_read_done;       // the last block's profile word has been read
+  logic issue_last;
   logic [1:0] stream_candidate;
   logic stream_start;
   logic stream_start_page;
@@ -286,15 +289,21 @@ module cwr_grant_lookup
   // EARLY STREAM
   // The head page streams before ingest accepts it, and the plan pass holds
   // its records ahead of the context read until the page is accepted. A
-  // discard or a profile write flushes them, and the page streams again.
+  // discard flushes them. A profile write waits until the stream has read its
+  // last profile word, so that the records keep the table as it was and the
+  // frame needs no second stream. Only a page that the hold stops before that
+  // read is flushed for a write, and it streams again after the write.
   logic prof_pending;
   logic early_started;
+  logic reads_pending;
+  logic early_stuck;
   logic [1:0] active_candidate;
   logic [1:0] early_candidate;
 
   assign prof_pending = prof_wr_req && prof_armed;
   assign early_started = head_valid && ((stream_busy && (stream_page == head_page)) || page_streamed[head_page]);
-  assign early_flush = early_started && (head_discard || prof_pending);
+  assign reads_pending = stream_busy && !stream_read_done;
+  assign early_flush = early_started && (head_discard || (prof_pending && early_stuck && !head_accept));
   assign early_page = head_page;
 
   always_comb begin
@@ -315,12 +324,13 @@ module cwr_grant_lookup
   assign stream_room = ({1'b0, fifo_count} + {1'b0, stream_in_flight}) < 4'(STREAM_DEPTH);
   assign issue_read = stream_busy && !stream_end_issued && stream_room && (stream_block != page_settings[stream_page].blocks);
   assign issue_end = stream_busy && !stream_end_issued && stream_room && (stream_block == page_settings[stream_page].blocks);
+  assign issue_last = issue_read && (stream_block == page_settings[stream_page].blocks - 8'd1);
   assign ms_take = ms_valid && ms_ready;
   assign end_taken = ms_take && fifo_head.frame_end;
 
-  // A profile write goes in only while no page is streaming, so that no frame
-  // is planned with a mix of old and new words.
-  assign prof_write = prof_pending && !stream_busy && !early_started && !core_reset;
+  // A profile write goes in only while no stream has profile reads left, so
+  // that no frame is planned with a mix of old and new words.
+  assign prof_write = prof_pending && !reads_pending && !core_reset;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -441,10 +451,12 @@ module cwr_grant_lookup
   // Page read, entry register, profile read, profile register, nibble select.
   logic read_valid;
   logic read_end;
+  logic read_last;
   logic read_page;
   logic [7:0] read_block;
   logic entry_valid;
   logic entry_end;
+  logic entry_last;
   logic entry_page;
   logic [7:0] entry_block;
   logic [21:0] entry_word;
@@ -480,11 +492,28 @@ module cwr_grant_lookup
 
   assign stream_in_flight = 3'(read_valid) + 3'(entry_valid) + 3'(lookup_valid) + 3'(code_valid);
 
+  // Held early records fill the plan pass and the minislot FIFO
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      stream_read_done <= 1'b0;
+      early_stuck <= 1'b0;
+    end else begin
+      if (stream_start || early_flush) begin
+        stream_read_done <= 1'b0;
+      end else if (entry_valid && entry_last) begin
+        stream_read_done <= 1'b1;
+      end
+      early_stuck <= early_hold && (fifo_count == 3'(STREAM_DEPTH)) && reads_pending && !early_flush;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     read_end <= issue_end;
+    read_last <= issue_last;
     read_page <= stream_page;
     read_block <= stream_block;
     entry_end <= read_end;
+    entry_last <= read_last;
     entry_page <= read_page;
     entry_block <= read_block;
     entry_word <= page_read_data[read_page][21:0];

@@ -56,6 +56,7 @@ module cwr_tb;
   localparam int WAIT_OPS = 1;
   localparam int WAIT_OUT = 2;
   localparam int WAIT_TOKEN = 3;
+  localparam int WAIT_OPS_GAP = 4;    // register operations done, then the gap
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -660,7 +661,7 @@ module cwr_tb;
   // BEAT WAITS
   function automatic bit wait_met(input int kind, input int value);
     case (kind)
-      WAIT_OPS: return ops_done >= value;
+      WAIT_OPS, WAIT_OPS_GAP: return ops_done >= value;
       WAIT_OUT: return frame_ptr >= value;
       WAIT_TOKEN: return tokens >= value;
       default: return 1'b1;
@@ -738,7 +739,7 @@ module cwr_tb;
     for (int i = 0; i < eq_count; i++) begin
       record = eq_mem[i];
       frame = int'(record[279:264]);
-      if (record[295:280] != 0) begin
+      if (record[295:280] != 0 && record[303:296] != 8'(WAIT_OPS_GAP)) begin
         eq_valid = 1'b0;
         repeat (int'(record[295:280])) begin
           @(posedge core_clock);
@@ -751,6 +752,13 @@ module cwr_tb;
         eq_valid = 1'b0;
         @(posedge core_clock);
         #DRIVE;
+      end
+      if (record[303:296] == 8'(WAIT_OPS_GAP)) begin
+        eq_valid = 1'b0;
+        repeat (int'(record[295:280])) begin
+          @(posedge core_clock);
+          #DRIVE;
+        end
       end
       eq_data = record[255:0];
       eq_sos = record[256];

@@ -32,6 +32,7 @@ WAIT_NONE = 0
 WAIT_OPS = 1        # register operations done
 WAIT_OUT = 2        # frames passed by the output checker
 WAIT_TOKEN = 3      # tokens handed out by the reset scenario
+WAIT_OPS_GAP = 4    # register operations done, and then the beat's gap in core cycles
 
 # PARAMETER WORDS
 PARAMS = ("reg_ops", "map_beats", "eq_beats", "exp_beats", "frames", "clk_sel",
@@ -1102,6 +1103,30 @@ def profile_switch(case, numbers):
     case.add_frame(2, later, number=numbers.take())
 
 
+def write_meets_frame(case, numbers, k, blocks, gaps):
+    """A PROF_HI write whose request rises just before or after the first beat of a frame whose page is loaded.
+
+    The first beat comes a gap of core cycles after the PROF_LO write is done, and the sequencer raises
+    the PROF_HI request within a reg_clk period of that. The write carries the word that the table
+    already holds, so the frame's plan does not depend on the order."""
+    if case.settings().k != k:
+        case.wait(OP_WAIT_PAGES, pages_loaded(case))
+        case.write(cwr.CTRL, 1 | k << 4, replay=True)
+    for gap in gaps:
+        entries = sparse(blocks, [0], Burst(case.rng.randrange(64), 0))
+        start = hold_after_frames(case)
+        first = len(case.eq)
+        case.add_frame(blocks, entries, number=numbers.take(), header_wait=(WAIT_OPS, start + 1),
+                       first_wait=(WAIT_OPS_GAP, start + 5), idle=True)
+        case.eq[first].gap = gap
+        case.wait(OP_WAIT_PAGES, pages_loaded(case))
+        case.wait(OP_WAIT_NS, 200)
+        case.write(cwr.PROF_ADDR, 0)
+        case.write(cwr.PROF_LO, case.table.words[0] & MASK32)
+        case.write(cwr.PROF_HI, case.table.words[0] >> 32)
+        assert len(case.ops) == start + 6
+
+
 def discard(case, numbers, page_first):
     """A page discarded by a newer frame, between frames that carry the same grants' codewords.
 
@@ -1153,6 +1178,11 @@ def add_latency(case):
     latency_groups(case, numbers, (6, 7, 8))
     profile_switch(case, numbers)
     discard(case, numbers, page_first=True)
+    write_meets_frame(case, numbers, 6, 1, range(0, 62, 2))
+    write_meets_frame(case, numbers, 6, 3, range(22, 42, 4))
+    write_meets_frame(case, numbers, 6, 9, range(22, 42, 4))
+    write_meets_frame(case, numbers, 8, 1, range(20, 44, 2))
+    write_meets_frame(case, numbers, 8, 2, range(22, 42, 4))
 
     # Mode B
     case.wait(OP_WAIT_FRAMES, len(case.frames))
@@ -1161,6 +1191,9 @@ def add_latency(case):
     smallest_frame(case, numbers)
     latency_groups(case, numbers, (6, 7, 8))
     discard(case, numbers, page_first=False)
+    write_meets_frame(case, numbers, 6, 1, range(0, 46, 2))
+    write_meets_frame(case, numbers, 6, 5, range(14, 34, 4))
+    write_meets_frame(case, numbers, 7, 1, range(14, 34, 2))
 
 
 CASES = {
