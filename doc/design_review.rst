@@ -132,9 +132,9 @@ First review
      - The profile table has no spare page, and a profile write during
        traffic can change a frame's modulation halfway through its plan pass.
      - minor
-     - A profile write is applied only between two frames' plan passes and is
-       acknowledged once applied. Each frame is planned with the table as it
-       stood either before or after the write.
+     - A profile write is applied only between the table reads of two
+       frames' plans and is acknowledged once applied. Each frame is planned
+       with the table as it stood either before or after the write.
      - workload (a profile write during traffic)
 
 Second reading

@@ -592,9 +592,11 @@ of ``reg_clk``, so each event is reported by exactly one read. A read that
 them. A host that drops ``reg_req`` with ``reg_rst_n`` must therefore take a
 ``reg_ack`` that it sees at the next edge as a completed read.
 
-A profile table write is applied between the plan passes of two frames. Each
-frame is planned with the table as it stood before a write or after it, never
-with a mix. The write is acknowledged once applied.
+A profile table write is applied between the table reads of two frames'
+plans, as soon as the plan in progress has read the words of its last block.
+Each frame is planned with the table as it stood before a write or after it,
+never with a mix, and a frame whose page was loaded before the write can be
+planned with either. The write is acknowledged once applied.
 
 While the core is in reset, accesses complete in the register domain alone:
 writes to ``CTRL``, ``CWSIZE`` and ``PILOT`` update the register domain's
@@ -653,7 +655,8 @@ and ``clk_b`` may also be held low while ``clk_rst_n`` is low.
        value and ends any access. The core takes the reset values as one
        configuration write and keeps its last complete copy until then. A
        profile write that is still waiting in the core is applied first, so
-       the copy can wait for the plan pass in progress.
+       the copy can wait for the plan in progress to read its last table
+       words.
        ``STATUS`` bits 0 to 3 and ``FRAMES`` are kept in the core and are
        cleared only by a core reset.
 

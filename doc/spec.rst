@@ -45,9 +45,11 @@ beat. It then updates each grant's codeword context and puts the result into
 an eight-entry plan queue. When the page completed well ahead, the first
 entry is in the queue five cycles after the frame's first beat is taken,
 before a frame of six beats is written, so the drain waits for the frame and
-not for the plan. A page that completes as its frame arrives leaves the plan
-about five cycles behind a frame of six beats, and such a frame reaches the
-latency bound in mode A.
+not for the plan. This holds as well when a profile table write arrives with
+the frame, since the write does not make a page of up to eight blocks stream
+again. A page that completes as its frame arrives leaves the plan about five
+cycles behind a frame of six beats, and such a frame reaches the latency bound
+in mode A.
 
 When the frame's last beat has been written, the drain takes the queue entries
 in block order. For each minislot it reads the block from all ``K`` slots at
@@ -182,13 +184,20 @@ four records in six cycles. A block's record holds its entry, its profile code
 (nibble ``block[3:0]`` of profile table word ``{profile, block[7:4]}``), the
 64-bit pilot mask of its pattern, the codeword size code of its profile and
 the frame's base slot, which a record streamed ahead of the match takes in the
-plan pass. Profile table writes from the register port wait for the gap
-between two pages' streams, to avoid planning a frame with a mix of old and
-new words. A write waits at most for the plan pass in progress, which can
-last until that frame has drained. A page streamed ahead of its frame does not
-hold a write back. The write flushes that page's records from lookup and the
-plan pass, is applied, and the page streams again. A discard flushes them in
-the same way.
+plan pass. A profile table write from the register port is applied only
+while no stream has a profile read left, to avoid planning a frame with a mix
+of old and new words. It waits until the page in the stream has read the word
+of its last block, which can last until that page's frame has drained, since
+the plan pass takes records only while the plan queue has room. The records keep the words that they read, so the
+page's frame is planned with the table as it stood before the write, and the
+next page reads the new table. This holds for a page streamed ahead of its
+frame as well. The hold stops such a page before its last profile read only
+when its records fill the four held stages and the minislot FIFO, which
+takes more than eight blocks, and its frame then has at least 54 beats. Such
+a page does not hold a write back: unless ingest accepts the page in that
+cycle, the write flushes the page's records from lookup and the plan pass, is
+applied, and the page streams again with the new table. A discard flushes an
+early page's records in the same way.
 
 Plan pass and the context loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1024,7 +1033,9 @@ descriptor costs nothing.
 The testbench prints each latency it measures as ``FIGURE latency_cycles N``.
 The ``frame_b`` run also sends short frames (``K`` = 6 to 8, ``B`` = 1 to 16)
 in both modes, each held until the drain is idle, and fails any frame above
-16 cycles. The bench sees only the ports, so the write into the FIFO, which
+16 cycles. Among them are frames of one to nine blocks whose page is loaded
+ahead and whose first beat meets a ``PROF_HI`` write, with the write's
+request rising from about 53 ns before to 10 ns after that beat. The bench sees only the ports, so the write into the FIFO, which
 comes earlier, is bounded with it.
 
 Drain of a full frame

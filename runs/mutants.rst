@@ -22,6 +22,21 @@ points across about eight core cycles. With the mutant applied by hand the run
 fails (``write of PROF_HI not acknowledged within 3000 reg_clk cycles``); the
 unmodified design passes every run.
 
+At commit 75c7065 the same term survived again, in the CI run's draw::
+
+    survivor 102 (control): rtl/cwr_regs.sv:453: '!core_busy' stuck at 1,
+    in the logic of u_regs.core_ready
+
+A profile write there waits only until the stream has read its last block's
+profile word, no longer for the end of the plan pass. The trial frame of 14
+blocks was read to its end before the cut, so the cut write was applied at
+once and no later request could meet it. The trial frame now has 19 blocks:
+its stream stops short of the last profile reads until the drain frees plan
+queue entries, and the cut write is applied about 55 ns after the held beat
+is released, where the new request arrives. With the mutant applied by hand
+``reset_reg`` fails (``write of PROF_HI not acknowledged within 3000 reg_clk
+cycles``), and the unmodified design passes all twelve runs.
+
 Three survivors stay, each with the reason no port-level test reaches it:
 
 * ``cwr_sram_store.sv:11``, a store bank's clock inverted. The bank then reads

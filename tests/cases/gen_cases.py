@@ -687,8 +687,11 @@ def reset_case(name, seed, scenario, clk_sel, count, k, block_range, iterations,
 # writes the right word again so that its request meets the cut write's late completion. The
 # release moves by cut_step_ps a trial across about ten core cycles. Every trial frame and the
 # closing frame read the word, so it must hold the right value once the second write is done.
+# With 19 blocks the stream stops short of the last blocks' profile reads until the drain frees
+# queue entries, so the write is applied about 55 ns after the release, where the new request
+# arrives. With 14 it is applied at once and the two never meet.
 CUT_PROFILE = 1
-CUT_BLOCKS = 14
+CUT_BLOCKS = 19
 CUT_GRANT = 60
 
 
