@@ -206,7 +206,7 @@ ci:
 ci-checks: function clock-switch four-state parked-clock flow-checks early check-floorplan goals
 
 # ROUTING
-.PHONY: cts hold grt route eco eco-port mux-trim eco-fast final
+.PHONY: cts hold grt route eco eco-port mux-trim eco-fast eco-setup final
 $(eval $(call hash,cts,$(BUILD)/3_place.odb flow/cts.tcl flow/scan_restitch.tcl flow/clock_report.tcl flow/timing.tcl flow/libraries.tcl flow/routing.tcl $(SDC_A) $(SDC_B)))
 $(BUILD)/4_cts.odb: $(BUILD)/cts.hash
 	$(call run,cts)
@@ -261,7 +261,17 @@ $(BUILD)/5_5_eco_fast.odb: $(BUILD)/eco_fast.hash
 	$(call fast_run,mode_b,5_4_fast_mode_a,5_4_fast_mode_b)
 	$(call eco_run,mode_a,5_4_fast_mode_b,5_5_eco_fast,eco_route)
 
-$(eval $(call hash,final,$(BUILD)/5_5_eco_fast.odb flow/final.tcl))
+# Setup once more after the fast round, by threshold swaps that move no wire: mode A, mode B,
+# and mode A again, whose first report reads the swapped database afresh.
+setup_run = MODE=$(1) SDC_FILE=$(abspath constraints/$(1).sdc) ECO_IN=$(BUILD_DIR)/$(2).odb SPEF_IN=$(BUILD_DIR)/5_5_eco_fast.spef \
+  ECO_OUT=$(BUILD_DIR)/$(3).odb $(OPENROAD) flow/eco_setup.tcl 2>&1 | tee $(BUILD)/logs/$(3).log
+$(eval $(call hash,eco_setup,$(BUILD)/5_5_eco_fast.odb flow/eco_setup.tcl flow/corners.tcl flow/routing.tcl constraints/mode_a.sdc constraints/mode_b.sdc))
+$(BUILD)/5_6_eco_setup.odb: $(BUILD)/eco_setup.hash
+	$(call setup_run,mode_a,5_5_eco_fast,5_6_setup_mode_a)
+	$(call setup_run,mode_b,5_6_setup_mode_a,5_6_setup_mode_b)
+	$(call setup_run,mode_a,5_6_setup_mode_b,5_6_eco_setup)
+
+$(eval $(call hash,final,$(BUILD)/5_6_eco_setup.odb flow/final.tcl))
 $(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(BUILD)/final.hash
 	$(call run,final)
 
@@ -273,6 +283,7 @@ eco: $(BUILD)/5_2_eco.odb
 eco-port: $(BUILD)/5_3_eco_port.odb
 mux-trim: $(BUILD)/5_3_mux_trim.odb
 eco-fast: $(BUILD)/5_5_eco_fast.odb
+eco-setup: $(BUILD)/5_6_eco_setup.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
 # HAND-OFF VIEWS

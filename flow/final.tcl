@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/5_5_eco_fast.odb
+read_db $::env(BUILD_DIR)/5_6_eco_setup.odb
 
 # FILL
 # Fillers only: decap cells placed after routing can break spacing to the wires.
