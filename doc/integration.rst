@@ -128,12 +128,12 @@ the tree. The ``clk_a`` port drives the leg through a BUFx2.
 
 The phase at the mux output is the signed sum of every stage's rise-fall
 difference on the ``clk_a`` path, port stage included. We chose the port
-stage and the leg and merge drive strengths from the routed nets of release
-1.1 so that the worst of SS, TT and FF is smallest (``flow/mux_trim.tsv``,
-368 candidates), and the flow puts the choice in after the port ECO round.
-The switch run on the final netlist starts at the ``clk_a`` pin with an
-exactly 50% source. On the 1.2 layout it gives these shortest phases at the
-mux output.
+stage and the leg and merge drive strengths from the routed nets of the 1.3
+development layout so that the worst of SS, TT and FF is smallest
+(``flow/mux_trim.tsv``, 368 candidates), and the flow puts the choice in
+after the port ECO round. The switch run on the final netlist starts at the
+``clk_a`` pin with an exactly 50% source. On the layout of commit f2e6d4f it
+gives these shortest phases at the mux output.
 
 .. list-table::
    :header-rows: 1
@@ -145,23 +145,24 @@ mux output.
      - high phase (ps)
      - low phase (ps)
    * - SS
-     - +0.042
-     - +0.041
-     - 444.40
-     - 444.48
+     - -0.068
+     - +0.108
+     - 444.31
+     - 444.57
    * - TT
-     - -0.047
-     - -0.048
-     - 444.49
-     - 444.39
+     - -0.105
+     - +0.012
+     - 444.43
+     - 444.45
    * - FF
-     - -0.063
-     - -0.064
-     - 444.50
-     - 444.38
+     - -0.132
+     - -0.033
+     - 444.48
+     - 444.40
 
-So the mux moves the duty by 0.06 ps at most, and switching adds no shorter
-pulse. A 50% source cannot give exactly half a period at every corner,
+So the mux moves the duty by 0.13 ps at most, and switching adds no shorter
+pulse. The prediction comes from the routed nets of the layout that the table
+was made from, and each layout's own nets move the sum by about 0.1 ps. A 50% source cannot give exactly half a period at every corner,
 because the sum moves with each corner's tables. The external driver's own
 rise-fall difference is the chip's, and it is larger: about 6 ps at SS for
 the BUFx4 driver that the SDC assumes. By a leaf the tree's buffers add
@@ -599,7 +600,7 @@ which costs a core reset each time. Every capture pulse therefore reaches all
 domains, and the flip-flops that cannot capture reliably are masked.
 
 The trees' insertion from ``scan_clk`` differs. At SS the latest sink sees
-342.4 ps on the core tree, 201.5 ps on the ``dec_clk`` tree and 170.3 ps on
+353.1 ps on the core tree, 196.2 ps on the ``dec_clk`` tree and 162.4 ps on
 the ``reg_clk`` tree (``make figures``). A path launched on an early tree and
 captured on the core tree loses that difference in hold. In function these
 paths cross between asynchronous domains through synchronizers, so sign-off
@@ -608,8 +609,8 @@ does not time them and hold repair never sees them.
 ``make capture`` times capture with the shift constraints, ``scan_en`` at 0
 and the D and SRAM paths included, and only reports. It fails only when it
 cannot run. The table gives the worst slack and the failing endpoints for
-each pair of trees at the 100 MHz ``scan_clk``, on the 1.2 layout with the
-sign-off run's extraction. Rows with an SRAM rest on the macros' typical view
+each pair of trees at the 100 MHz ``scan_clk``, on the layout of commit
+f2e6d4f with the sign-off run's extraction. Rows with an SRAM rest on the macros' typical view
 and are estimates.
 
 .. list-table::
@@ -626,90 +627,90 @@ and are estimates.
      - failing FF
    * - core
      - core
-     - 8,886.4
-     - 20.0
+     - 8,860.5
+     - 23.8
      - 0
-     - 9,174.2
-     - 3.0
+     - 9,194.1
+     - 0.4
      - 0
    * - core
      - core SRAMs (estimate)
-     - 9,036.4
-     - 53.4
+     - 9,066.1
+     - 49.0
      - 0
-     - 9,312.1
-     - 3.0
+     - 9,322.4
+     - 2.7
      - 0
    * - core SRAMs (estimate)
      - core
-     - 9,238.3
-     - 122.1
+     - 9,262.9
+     - 105.8
      - 0
-     - 9,335.0
-     - 126.7
+     - 9,353.1
+     - 121.7
      - 0
    * - core
      - ``dec_clk``
-     - 9,415.8
-     - 111.5
+     - 9,387.9
+     - 121.0
      - 0
-     - 9,531.4
-     - 58.0
+     - 9,514.8
+     - 69.1
      - 0
    * - core
      - ``reg_clk``
-     - 9,371.6
-     - 138.5
+     - 9,380.0
+     - 153.3
      - 0
-     - 9,504.2
-     - 87.5
+     - 9,506.8
+     - 96.5
      - 0
    * - ``dec_clk``
      - core
-     - 9,620.1
-     - -71.9
+     - 9,611.4
+     - -79.7
      - 9
-     - 9,666.0
-     - -62.9
+     - 9,672.0
+     - -80.5
      - 9
    * - ``dec_clk``
      - ``dec_clk``
-     - 9,251.5
-     - 30.8
+     - 9,272.8
+     - 28.5
      - 0
-     - 9,452.7
-     - 5.7
+     - 9,469.8
+     - 4.6
      - 0
    * - ``dec_clk``
      - FIFO register files (estimate)
-     - 9,230.7
-     - 55.5
+     - 9,325.9
+     - 62.6
      - 0
-     - 9,417.3
-     - 3.9
+     - 9,474.7
+     - 4.2
      - 0
    * - ``reg_clk``
      - core
-     - 9,189.9
-     - -53.7
-     - 320
-     - 9,409.9
-     - -75.9
-     - 370
+     - 9,249.7
+     - -144.1
+     - 371
+     - 9,497.0
+     - -128.1
+     - 395
    * - ``reg_clk``
      - ``reg_clk``
-     - 9,039.2
-     - 32.4
+     - 9,072.3
+     - 39.7
      - 0
-     - 9,315.5
-     - 9.5
+     - 9,322.7
+     - 14.5
      - 0
    * - mux select flops
      - mux select flops
      - 9,558.6
-     - 35.5
+     - 35.2
      - 0
-     - 9,626.4
+     - 9,626.6
      - 11.7
      - 0
 
@@ -718,14 +719,13 @@ corner. Every failing endpoint is a hold check at the D pin of a core
 flip-flop launched from the ``reg_clk`` or ``dec_clk`` tree.
 
 The test program masks every core flip-flop that the ``reg_clk`` or
-``dec_clk`` tree reaches, 401 in all on the 1.2 layout. This includes the
-flip-flops that pass on that layout, because their hold margin is at most
-151 ps and moves with each layout. The list is taken again from each layout:
-on the layout of commit f91b8c1, with the clock gating and the register
-block's kept ``STATUS`` bits, 431 core endpoints are reached from those
-trees, and 376 at SS and 403 at FF fail hold. ``make capture`` lists every failing check and every check
-between trees in ``build/figures/capture_SS_endpoints.txt`` and
-``capture_FF_endpoints.txt``.
+``dec_clk`` tree reaches, 405 in all on the layout of commit f2e6d4f, of
+which 380 at SS and 404 at FF fail hold. The same trees also reach the
+enables of 24 clock gates, which pass. This includes the flip-flops that
+pass, because their hold margin is small and moves with each layout, so the
+list is taken again from each layout. ``make capture`` lists every failing
+check and every check between trees in
+``build/figures/capture_SS_endpoints.txt`` and ``capture_FF_endpoints.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -739,12 +739,12 @@ between trees in ``build/figures/capture_SS_endpoints.txt`` and
    * - ``u_regs/cfg_pilots``
      - ``reg_clk``
      - 256
-     - 242
+     - 256
      - 256
    * - ``u_regs/prof_wr_data``
      - ``reg_clk``
      - 64
-     - 41
+     - 64
      - 64
    * - ``u_regs/cfg_cwsize``
      - ``reg_clk``
@@ -754,29 +754,33 @@ between trees in ``build/figures/capture_SS_endpoints.txt`` and
    * - ``u_regs/core_result``
      - ``reg_clk``
      - 16
-     - 0
-     - 0
+     - 4
+     - 16
    * - ``u_regs/prof_wr_addr``
      - ``reg_clk``
      - 8
-     - 0
+     - 8
      - 8
    * - ``u_regs/cfg_k``
      - ``reg_clk``
      - 4
-     - 2
+     - 4
+     - 4
+   * - ``u_regs/returned``
+     - ``reg_clk``
+     - 4
+     - 0
      - 4
    * - ``u_regs/sticky``
      - ``reg_clk``
      - 4
      - 0
-     - 0
-   * - ``u_regs/cfg_enable``, ``enable_copy``, ``config_hold``,
-       ``core_ack``, ``core_armed``, ``core_busy``, ``cfg_valid``
+     - 4
+   * - ``u_regs/cfg_enable``, ``cfg_valid``, ``enable_copy``, ``config_hold``, ``core_ack``, ``core_armed``, ``core_busy``
      - ``reg_clk``
      - 7
      - 2
-     - 5
+     - 6
    * - first stage of ``u_regs/u_req_sync``
      - ``reg_clk``
      - 1
@@ -901,17 +905,18 @@ Known limits
   models written from the LEF.
 * The kit has no antenna rules, so the block has no antenna check, and the
   sign-off's LVS compares the GDS's pins and nets with the database.
-* The shortest phase at the clock mux's output is 0.04 to 0.06 ps under
-  half the ``clk_a`` period at SS, TT and FF (444.38 ps at FF against
+* The shortest phase at the clock mux's output is 0.01 to 0.13 ps under
+  half the ``clk_a`` period at SS, TT and FF (444.31 ps at SS against
   444.44 ps), for a source at exactly 50% duty. Switching adds no shorter
   pulse.
 * The shift Liberty views have no arcs for ``test_mode``, ``scan_en``,
   ``clk_sel``, ``clk_a``, ``clk_b`` and the four resets, which the shift SDC
   holds constant. No timing check covers them in shift, so the tester must
   keep them as the test procedure gives.
-* A capture pulse clocks all three trees at once, and 401 core flip-flops
+* A capture pulse clocks all three trees at once, and 405 core flip-flops
   reached from the ``reg_clk`` and ``dec_clk`` trees are masked in capture.
 * The block is signed off only when a release run of the sign-off gives
-  SIGNOFF PASS and the project's own checks pass. The release run of commit
-  834b24a (release 1.2, built from a clean checkout) gave SIGNOFF PASS, but the clock switch on the final
-  netlist misses by the 0.06 ps above, so the block is not signed off.
+  SIGNOFF PASS and the project's own checks pass. The release runs of the
+  layout of commit f2e6d4f and of release 1.2 (commit 834b24a), each built
+  from a clean checkout, gave SIGNOFF PASS, but the clock switch on the final
+  netlist misses by the figures above, so the block is not signed off.

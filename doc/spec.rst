@@ -957,7 +957,10 @@ Sizes and margins
 
 Cells are mapped to LVT first, then to RVT where slack allows and to SLVT
 where it is needed, with SLVT at most 35% of the cells. The clock path and the
-context loop may use SLVT.
+context loop may use SLVT. After routing, a last setup round swaps the cells
+of any path within 5 ps of setup at SS to their SLVT twins, which have the
+same footprint, where the hold slack through the cell at FF is at least
+15 ps.
 
 Latency to the decoder port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -118,7 +118,25 @@ SRAMs' typical-only views and is an estimate until sign-off.
      - 0
      - 0 markers; drc pass
      - 7,273
+   * - `profile write meeting a frame, clean build <write_latency.rst>`_
+     - 75c7065
+     - write waits for the stream's last profile read; GDS from a clean checkout after the fast round, record sign-off
+     - -0.64 (mode_a SS, one endpoint)
+     - -0.64
+     - +0.4 at FF (all modes)
+     - 0
+     - 0 markers; drc pass
+     - 7,301
+   * - `profile write meeting a frame, setup round <write_latency.rst>`_
+     - f2e6d4f
+     - the same build from the fast round's database, setup round of threshold swaps, GDS, record and release sign-off, own checks
+     - +19.4 (mode_a SS)
+     - 0
+     - +0.4 at FF (all modes)
+     - 0
+     - 0 markers; drc pass
+     - 7,301
 
-Records: `port mends <port_mends.rst>`_, `release 1.3 <release_1_3.rst>`_, `power of 1.2 <power_1_2.rst>`_, `release 1.2 <release_1_2.rst>`_, `release 1.1 <release_1_1.rst>`_, `shift view at 1.0 <shift_view.rst>`_, `closure <closure.rst>`_, `first synthesis <first_synthesis.rst>`_, `first placement
+Records: `profile write meeting a frame <write_latency.rst>`_, `port mends <port_mends.rst>`_, `release 1.3 <release_1_3.rst>`_, `power of 1.2 <power_1_2.rst>`_, `release 1.2 <release_1_2.rst>`_, `release 1.1 <release_1_1.rst>`_, `shift view at 1.0 <shift_view.rst>`_, `closure <closure.rst>`_, `first synthesis <first_synthesis.rst>`_, `first placement
 <first_placement.rst>`_, `mutants <mutants.rst>`_, `first route <first_route.rst>`_,
 `first sign-off <first_signoff.rst>`_, `final layout <final_layout.rst>`_.

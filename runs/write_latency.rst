@@ -125,3 +125,149 @@ only the head page streams early. A scratch run of seven discards (K 6, B 1
 and 2, both modes) gave at most 16 cycles in mode A (by the bench's bound,
 not above it) and 15 in mode B, before and after the mend; it stays at the
 bound, as does a page that completes as its frame arrives.
+
+Layout
+------
+
+One clean clone of main, ``build/`` empty, 8 threads. The flow stages ran
+at commit 75c7065 (``make final``: synthesis at 08:59, final database at
+11:34, 2 h 35 min, the detailed routes one at a time). The machine's memory
+in use peaked at 30.6 GiB during the first detailed route, with a CI run of
+the project beside it. Synthesis gives 45,187 cells (45,105 before the
+mend). The fast round, which repairs hold only, ended with::
+
+    mode_a after the fast round
+    worst slack max -1.38
+    worst slack min 0.37
+
+and the record run of that database failed on one endpoint::
+
+    FAIL  slack        83 of 84 items passed, 1232 s
+            fail setup/mode_a/SS: -0.00064 ns (at least 0), eq_frame[1] to u_ingest/slot_free[3]$_SDFF_PP1_/D; 1 of 21916 endpoints miss, by 0.00064 ns in all
+    SIGNOFF FAIL cwr (not signed off): 26 passed; failed: slack; ...
+
+The path runs from the port through its hold buffer (BUFx2, RVT) and input
+buffer (BUFx3, LVT) into the frame-start match of ingest, and nothing after
+the fast round judged setup. The new stage (``make eco-setup``, commit
+f2e6d4f) takes every path under 5 ps at SS in mode A, mode B and mode A
+again, and gives each cell on it whose hold slack at FF is at least 15 ps its
+SLVT twin, which has the same footprint and pins, so no wire moves. It
+swapped seven cells, hold 27.7 to 88.8 ps before the swap::
+
+    swap hold12551 BUFx2_ASAP7_75t_R -> BUFx2_ASAP7_75t_SL, hold 27.7 ps
+    swap input7984 BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_SL, hold 27.7 ps
+    ...
+    7 cells swapped to SLVT, 0 kept for hold
+    mode_b before the swap round
+    worst slack max 77.77
+    mode_a before the swap round
+    worst slack max 18.65
+
+The build went on from the fast round's database (5 min for the setup round
+and the final stage). ``make signoff`` and ``make release`` ran at f2e6d4f.
+The record run (``signoff run --record``, 35 min) gave::
+
+    figures: bench_latency_cycles=12 bench_frame_drain_cycles=4046 synth_cells=45187 die_area_um2=74069 ...
+             setup_slack_ns=0.019388 hold_slack_ns=0.000369 ...
+    SIGNOFF PASS cwr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The clone lies outside the project's parent folder, so the run found no lock
+to compare; ``signoff lock`` in the project's checkout gives LOCK PASS.
+The release run (``signoff run --release``, 36 min, started beside the own
+checks once the record was written) gave::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cwr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - this layout
+     - port mends (f91b8c1)
+     - 1.2 (834b24a)
+   * - setup, mode_a, SS / TT / FF (ps)
+     - +19.4 / +150.8 / +180.1
+     - +6.3 / +136.0 / +181.2
+     - +41.0 / +150.0 / +188.6
+   * - setup, mode_b, SS / TT / FF (ps)
+     - +77.8 / +171.0 / +180.1
+     - +118.3 / +172.1 / +181.2
+     - +86.6 / +185.0 / +241.0
+   * - hold, mode_a / mode_b / shift at FF (ps)
+     - +0.4 / +0.4 / +0.4
+     - +1.8 / +1.8 / +1.9
+     - +3.0 / +3.0 / +3.0
+   * - insertion from clk_a / clk_b, SS (ps)
+     - 329.6 / 328.9
+     - 313.9 / 312.5
+     - 322.2 / 321.2
+   * - core skew, SS / FF (ps)
+     - 74.7 / 61.0
+     - 56.1 / 51.7
+     - 72.2 / 75.8
+   * - clock-pin slew at TT (ps)
+     - 40.4
+     - 47.7
+     - 54.1
+   * - IR drop, worst rail
+     - 1.68%
+     - 1.33%
+     - 1.29%
+   * - die area (um2), utilization, SLVT
+     - 74,069, 50.4%, 27.4%
+     - 74,166, 50.3%, 22.7%
+     - 76,459, 50.1%, 21.0%
+   * - flops behind clock gates
+     - 6,138 of 9,299, 520 gates
+     - 6,138 of 9,295, 505 gates
+     - 0
+   * - hold cells: port / scan / SRAM input / functional
+     - 3,244: 1,588 / 89 / 195 / 1,372
+     - 2,865: 1,558 / 60 / 123 / 1,124
+     - 2,861
+   * - power at TT, sign-off workload, mode_a / mode_b / shift (Liberty, mW)
+     - 22.9 / 17.0 / 16.8
+     - 22.8 / 16.9 / 16.8
+     - 108.5 / 75.3 / 17.3
+   * - clock switch, shortest high / low at the mux output, SS (ps)
+     - 444.31 / 444.57
+     - 444.56 / 444.32
+     - 444.40 / 444.48
+
+The own checks (``make signoff``, four at a time, 42 min) pass but one:
+power, scan flush (9,289 SDFH, 1,725 shift cycles, SE and random D
+asserted), figures (core skew 74.7 ps at SS and 61.0 ps at FF, insertion
+329.6 / 328.9 ps at SS), the clock switch on the RTL, four-state, parked
+clock, shift view, capture (report: 380 / 404 core D pins fail hold at SS /
+FF, all launched from the ``reg_clk`` or ``dec_clk`` tree), floorplan, hold
+cells, gated flops, and the hand-off views (HANDOFF CHECK PASS: every late
+view within 2.3 ps of the derated port timing, every early view's outputs
+exact at the SDC's load, inputs within 1.0 ps). The clock switch on the
+final netlist fails as listed in ``signoff/pending``, so ``make signoff``
+ends with an error::
+
+    CLOCK SWITCH NETLIST FAIL: SS delays: ... mux output high 444.310 ps in steady running, under the 444.440 ps limit
+    CLOCK SWITCH NETLIST FAIL: TT delays: ... mux output high 444.430 ps ...
+    CLOCK SWITCH NETLIST FAIL: FF delays: ... mux output low 444.400 ps ...
+
+The stage table of the ``clk_a`` path gives the rise-fall sum at the mux
+output as +0.108 / +0.012 / -0.033 ps at SS / TT / FF, with the trim table
+made from the 1.3 layout (predicted -0.068 / -0.105 / -0.132 ps).
+
+What failed or was not checked
+------------------------------
+
+* The clock switch on the final netlist, 0.01 to 0.13 ps short (pending).
+* Hold at FF has 0.4 ps of margin in every mode, on the scan input of
+  ``u_drain/walk_start[8]``; the setup round swaps cells by their hold slack
+  before the swap, and the hold after it is judged only by the sign-off run.
+* A frame whose page completes as it arrives, or whose page becomes the
+  oldest by a discard at its first beat, reaches the latency bound (16
+  cycles in mode A) in scratch runs; no bench run holds a page back that way.
+* The early page that a write still flushes (more than eight blocks) was
+  seen in one ``frame_b`` trial and in scratch runs; the bench does not
+  count how often the flush happens.
+* The mutant at ``cwr_ingest.sv:128`` (``slot_free != 0`` stuck at 1)
+  survives, as before; the condition cannot be false where it is read.
