@@ -181,8 +181,7 @@ global placement, the flow checks on the placed database in every mode
 (`make flow-checks`, which also fail on a register with two clocks or none),
 `signoff --early` on it (`make early`), the goals on the placed database
 (`make goals`) and the floorplan and scan check (`make check-floorplan`). It
-took 22 minutes on a clean clone with an empty HOME (commit 4ff2105, beside
-a layout build).
+took 17 minutes on a clean clone with an empty HOME (commit d692d32).
 Each flow stage has a target of its own (`synth floorplan macros pins pdn taps
 scan place cts hold grt route eco eco-port mux-trim eco-fast eco-setup final`;
 `eco-fast` runs the slew and clock-cell round first, and `eco-setup` swaps
