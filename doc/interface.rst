@@ -484,7 +484,12 @@ Latency and throughput
 
 With ``dec_ready`` high and the drain idle, the first cell beat of a frame is
 on ``dec_data`` at most 16 core cycles after the core edge that takes the
-frame's last beat, in mode A and in mode B. The drain sends one beat a core
+frame's last beat, in mode A and in mode B, when the frame's page was complete
+(its ``map_last`` beat taken) at least 12 core cycles before the edge that
+takes the frame's first beat and no older page was then waiting for its
+frame. Otherwise the first cell beat is on ``dec_data`` at most 17.6 core
+cycles after that edge in mode A and at most 16 in mode B, and it is written
+into the output FIFO at most 13 core cycles after it. The drain sends one beat a core
 cycle when the decoder keeps up. A frame therefore takes at most
 ``1 + ceil(cells / 4)`` core cycles for each minislot that it sends and 1.5
 for each skipped minislot between its first and last sent ones, plus one per

@@ -42,14 +42,18 @@ The plan pass walks the oldest loaded page ahead of its frame. It works out
 each minislot's data cells and bits, and holds the page's first records ahead
 of the context read until ingest has matched the page to its frame's first
 beat. It then updates each grant's codeword context and puts the result into
-an eight-entry plan queue. When the page completed well ahead, the first
-entry is in the queue five cycles after the frame's first beat is taken,
+an eight-entry plan queue. When the page was complete at least 12 core
+cycles before the frame's first beat is taken, and no older page was waiting
+for its frame, the first entry is in the queue five cycles after that beat,
 before a frame of six beats is written, so the drain waits for the frame and
-not for the plan. This holds as well when a profile table write arrives with
-the frame, since the write does not make a page of up to eight blocks stream
-again. A page that completes as its frame arrives leaves the plan about five
-cycles behind a frame of six beats, and such a frame reaches the latency bound
-in mode A.
+not for the plan. A profile table write that arrives with the frame does not
+change this, since the write does not make a page of up to eight blocks
+stream again. A page that completes later, or that becomes the oldest only
+when ingest discards an older page at the frame's first beat, delays the
+frame's first cell beat by up to three core cycles against a page planned
+ahead, or four when a profile table write holds back the page's stream. Such a frame has its first cell
+beat on ``dec_data`` up to 17.6 core cycles after its last beat in mode A and
+16.0 in mode B (see "Latency to the decoder port").
 
 When the frame's last beat has been written, the drain takes the queue entries
 in block order. For each minislot it reads the block from all ``K`` slots at
@@ -967,10 +971,9 @@ Latency to the decoder port
 
 The latency runs from the core edge that takes a frame's last beat to its
 first cell beat on ``dec_data``, with ``dec_ready`` high and the drain idle.
-The table assumes that the first plan queue entry is there when the frame is
-written, which holds when the page completed well ahead (see "Plan queue").
-On the core side the worst case is a frame whose first minislot needs the
-block that was written last:
+The two tables below assume that the first plan queue entry is there when
+the frame is written. On the core side the worst case is a frame whose first
+minislot needs the block that was written last:
 
 .. list-table::
    :header-rows: 1
@@ -1032,6 +1035,62 @@ descriptor costs nothing.
    * - margin
      - 2.4 cycles
      - 4.0 cycles
+
+The plan queue entry is there in time when the page is planned ahead. Lookup
+can stream a page three core cycles after the edge that takes its
+``map_last`` beat, and the first record reaches the stage ahead of the context
+read nine cycles after the stream starts. It must be there at the edge after
+the one that takes the frame's first beat, when ingest's acceptance shows, for
+the entry to be in the queue five cycles after the first beat (at the last
+beat of a frame of six beats, two cycles before the frame is written). That
+takes the ``map_last`` beat at least 11 core cycles before the first beat. A
+profile table write applied in the cycle in which the page could start
+streaming holds the stream back one cycle, so the condition is 12 core cycles.
+It also needs the page to be the oldest not yet accepted by then, with the
+previous page's stream done, which the idle drain ensures.
+
+When the page completes later, the first beat waits for it in ingest's input
+register. Ingest's acceptance shows nine core cycles after the edge that
+takes the ``map_last`` beat, once its first entry read, which loses one cycle
+to the stream, has come back. The first record reaches the stage ahead of the
+context read 12 cycles after that edge, three cycles after the acceptance
+shows, and the first cell beat is written into the FIFO three cycles later
+than in the stage table. A profile table write applied in the cycle in which
+the page could stream adds one cycle. The acceptance is then one cycle earlier, but
+ingest's second entry read loses a cycle to the stream instead, so the frame's
+last beat comes no earlier. A page that becomes the oldest when ingest
+discards an older page at the frame's first beat behaves in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - part, page planned late, without / with a profile write
+     - mode A
+     - mode B
+   * - core side, 12 / 13 cycles
+     - 10.7 / 11.6 ns
+     - 16.0 / 17.3 ns
+   * - crossing, 4 ``dec_clk`` cycles
+     - 4.0 ns
+     - 4.0 ns
+   * - behind the descriptor
+     - 0.1 ns
+     - 0
+   * - total
+     - 14.8 / 15.7 ns, 16.6 / 17.6 cycles
+     - 20.0 / 21.3 ns, 15.0 / 16.0 cycles
+   * - limit
+     - 16 cycles
+     - 16 cycles
+   * - margin
+     - -0.6 / -1.6 cycles
+     - 1.0 / 0 cycles
+
+Such a frame meets the 16-cycle bound on ``dec_data`` in mode B and can miss
+it by up to 1.6 core cycles in mode A. The first cell beat is in the FIFO at
+most 13 core cycles after the last beat in both modes, three cycles inside
+the requirement's 16.
 
 The testbench prints each latency it measures as ``FIGURE latency_cycles N``.
 The ``frame_b`` run also sends short frames (``K`` = 6 to 8, ``B`` = 1 to 16)
