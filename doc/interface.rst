@@ -489,8 +489,8 @@ frame's last beat, in mode A and in mode B, when the frame's page was complete
 takes the frame's first beat and no older page was then waiting for its
 frame. Otherwise the first cell beat is on ``dec_data`` at most 17.6 core
 cycles after that edge in mode A and at most 16 in mode B, and it is written
-into the output FIFO at most 13 core cycles after it. The drain sends one beat a core
-cycle when the decoder keeps up. A frame therefore takes at most
+into the output FIFO at most 13 core cycles after it. The drain sends one
+beat a core cycle when the decoder keeps up. A frame therefore takes at most
 ``1 + ceil(cells / 4)`` core cycles for each minislot that it sends and 1.5
 for each skipped minislot between its first and last sent ones, plus one per
 frame. A full frame (``K = 8``, ``B = 238``, every
